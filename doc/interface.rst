@@ -136,7 +136,7 @@ A line is ``W`` pixels on consecutive clocks. Lines must be at least 64 clocks a
 Pixel output
 ------------
 
-The output is valid/ready. A pixel transfers at a ``pix_clk`` edge at which ``pix_out_valid`` and ``pix_out_ready`` are both high. Once ``pix_out_valid`` is high it stays high, with data and flags unchanged, until the pixel transfers. ``pix_out_valid`` is low during and after a pixel reset until a pixel of a new frame is sent.
+The output is valid/ready. A pixel transfers at a ``pix_clk`` edge at which ``pix_out_valid`` and ``pix_out_ready`` are both high. Once ``pix_out_valid`` is high it stays high, with data and flags unchanged, until the pixel transfers. ``pix_out_valid`` is low during and after a pixel reset until a pixel of a new frame is sent. While ``pix_out_valid`` is low, ``pix_out_data`` and both flags are 0.
 
 The output register is fed through a 32-entry elastic buffer that falls through when empty. With ``pix_out_ready`` high the buffer holds nothing, so a drop of ``pix_out_ready`` for up to 32 clocks a line is absorbed without loss. At each edge:
 
