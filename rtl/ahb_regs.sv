@@ -146,11 +146,6 @@ module ahb_regs (
   logic        processing_clk;
 
   logic [2:0]  pixel_event;
-  logic [2:0]  event_flag_q;
-  logic [2:0]  status_request_q;
-  logic [2:0]  status_ack_seen;
-  logic [2:0]  status_request_seen;
-  logic [2:0]  status_ack_q;
   logic [2:0]  status_set;
 
   // address phase decode
@@ -561,21 +556,28 @@ module ahb_regs (
   assign pixel_event = {event_frame_done, event_frame_error, event_overflow};
 
   for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : gen_status
+    logic event_flag_q;
+    logic request_q;
+    logic ack_seen;
+    logic request_seen;
+    logic ack_q;
+    logic [5:0] wait_q;
+
     always_ff @(posedge pix_clk or negedge hresetn_in_pix_n) begin
       if (!hresetn_in_pix_n) begin
-        event_flag_q[bit_index] <= 1'b0;
-        status_request_q[bit_index] <= 1'b0;
+        event_flag_q <= 1'b0;
+        request_q <= 1'b0;
       end else begin
         if (pixel_event[bit_index]) begin
-          event_flag_q[bit_index] <= 1'b1;
-        end else if (!status_request_q[bit_index] & !status_ack_seen[bit_index]) begin
-          event_flag_q[bit_index] <= 1'b0;
+          event_flag_q <= 1'b1;
+        end else if (!request_q & !ack_seen) begin
+          event_flag_q <= 1'b0;
         end
 
-        if (event_flag_q[bit_index] & !status_request_q[bit_index] & !status_ack_seen[bit_index]) begin
-          status_request_q[bit_index] <= 1'b1;
-        end else if (status_ack_seen[bit_index]) begin
-          status_request_q[bit_index] <= 1'b0;
+        if (event_flag_q & !request_q & !ack_seen) begin
+          request_q <= 1'b1;
+        end else if (ack_seen) begin
+          request_q <= 1'b0;
         end
       end
     end
@@ -583,41 +585,39 @@ module ahb_regs (
     bit_sync u_request_sync (
       .clk   (hclk),
       .rst_n (hresetn),
-      .d     (status_request_q[bit_index]),
-      .q     (status_request_seen[bit_index])
+      .d     (request_q),
+      .q     (request_seen)
     );
 
     always_ff @(posedge hclk or negedge hresetn) begin
       if (!hresetn) begin
-        status_ack_q[bit_index] <= 1'b0;
+        ack_q <= 1'b0;
       end else begin
-        status_ack_q[bit_index] <= status_request_seen[bit_index];
+        ack_q <= request_seen;
       end
     end
 
-    assign status_set[bit_index] = status_request_seen[bit_index] & !status_ack_q[bit_index];
+    assign status_set[bit_index] = request_seen & !ack_q;
 
     bit_sync u_ack_sync (
       .clk   (pix_clk),
       .rst_n (hresetn_in_pix_n),
-      .d     (status_ack_q[bit_index]),
-      .q     (status_ack_seen[bit_index])
+      .d     (ack_q),
+      .q     (ack_seen)
     );
 
     // status latency check
-    logic [5:0] status_wait_q;
-
     always_ff @(posedge hclk or negedge hresetn) begin
       if (!hresetn) begin
-        status_wait_q <= '0;
-      end else if (status_set[bit_index] | !(event_flag_q[bit_index] | (status_request_q[bit_index] & !status_ack_q[bit_index]))) begin
-        status_wait_q <= '0;
+        wait_q <= '0;
+      end else if (status_set[bit_index] | !(event_flag_q | (request_q & !ack_q))) begin
+        wait_q <= '0;
       end else begin
-        status_wait_q <= status_wait_q + 6'd1;
+        wait_q <= wait_q + 6'd1;
       end
     end
 
-    assert property (@(posedge hclk) disable iff (!hresetn) status_wait_q < 6'(STATUS_LATENCY))
+    assert property (@(posedge hclk) disable iff (!hresetn) wait_q < 6'(STATUS_LATENCY))
       else $error("status event %0d not reported within %0d hclk cycles", bit_index, STATUS_LATENCY);
   end
 

@@ -5,8 +5,9 @@ module reset_sync (
   output logic rst_sync_n
 );
 
-  logic stage1_q;
-  logic stage2_q;
+  // keep holds the stage names through flattening, where the crossing and scan checks look for them
+  (* keep *) logic stage1_q;
+  (* keep *) logic stage2_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
