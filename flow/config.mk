@@ -1,0 +1,56 @@
+export DESIGN_NAME = lens_deconv
+export PLATFORM = sky130hd
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export PROJECT_DIR
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export TECH_DIR ?= $(PROJECT_DIR)/build/tech
+export PLATFORM_DIR = $(TECH_DIR)/sky130hd
+export NUM_CORES = 8
+
+# synthesis
+BASIS_COUNT ?= 3
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export VERILOG_TOP_PARAMS = BASIS_COUNT $(BASIS_COUNT)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# constraints
+# The flow times the design with scan_en and test_mode free, so shift paths are repaired too.
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SCAN_FREE = 1
+export CORNERS = slow fast
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export CORE_UTILIZATION_TARGET = 45
+export DIE_ASPECT_RATIO = 1.5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
