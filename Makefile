@@ -10,7 +10,7 @@ BASIS_COUNT ?= 3
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) BASIS_COUNT=$(BASIS_COUNT)
 
-.PHONY: all tech synth floorplan place cts flow-check floorplan-check ci-flow clean-flow
+.PHONY: all tech synth floorplan place cts flow-check floorplan-check ci-flow ci clean-flow
 
 all: place
 
@@ -34,17 +34,27 @@ cts: tech
 	$(ORFS) cts
 
 # checks on the globally placed design
-flow-check: tech
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-	openroad -exit -no_splash -threads 8 scripts/check_flow.tcl \
-		-- $(RESULTS)/3_3_place_gp.odb constraints/func.sdc
+PLACED := $(RESULTS)/3_3_place_gp.odb
 
-floorplan-check: tech
-	openroad -exit -no_splash -threads 8 scripts/check_floorplan.tcl \
-		-- $(RESULTS)/3_3_place_gp.odb $(RESULTS)/1_synth.odb
+$(PLACED): tech
+	$(ORFS) $(PLACED)
+
+flow-check: $(PLACED)
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+		CHECK_ODB=$(PLACED) CHECK_SDC=$$sdc TECH_CONFIG=$(TECH)/sky130hd/config.mk \
+			openroad -exit -no_splash -no_init -threads 8 scripts/check_flow.tcl; \
+	done
+
+floorplan-check: $(PLACED)
+	CHECK_ODB=$(PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb FLOW_CONFIG=flow/config.mk \
+		openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl
 
 ci-flow: flow-check floorplan-check
-	signoff run signoff/lens_deconv.toml --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff_early
+	signoff run signoff/lens_deconv.toml --early $(PLACED) --out $(BUILD)/signoff_early
+
+ci:
+	signoff run signoff/lens_deconv.toml --only lock,design,bench
+	$(MAKE) ci-flow
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

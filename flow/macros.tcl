@@ -41,8 +41,9 @@ if {[dict size $line_macros] != 9 || [llength $coef_macros] != 1} {
 }
 
 # hooks run inside a procedure, so these take every value as an argument
-proc snap_x {x origin step} {
-    return [expr {$origin + round(($x - $origin) / $step) * $step}]
+proc snap_x {x origin step rounding} {
+    set steps [tcl::mathfunc::$rounding [expr {round(($x - $origin) / $step * 1e6) / 1e6}]]
+    return [expr {$origin + $steps * $step}]
 }
 
 proc grid_top {y pitch offset rounding} {
@@ -75,20 +76,21 @@ foreach gap [list [expr {[dict get $row_bottom 0] - $middle_top}] [expr {[dict g
     }
 }
 
+set x [snap_x [expr {$core_lx + $channel}] $core_lx $site_width ceil]
 for {set bank 0} {$bank < 3} {incr bank} {
-    set x [snap_x [expr {$core_lx + $channel + $bank * ($width + $channel)}] $core_lx $site_width]
     for {set slice 0} {$slice < 3} {incr slice} {
         place [dict get $line_macros $bank,$slice] $x [dict get $row_bottom $slice] [dict get $row_orient $slice]
     }
+    set field_east [expr {$x + $width}]
+    set x [snap_x [expr {$field_east + $channel}] $core_lx $site_width ceil]
 }
-set field_east [expr {$x + $width}]
 
 # coefficient map
 # Port 0 faces the bus logic in a channel above the south edge and port 1 the interpolator to the north.
 set coef [lindex $coef_macros 0]
 set coef_width [expr {[[$coef getMaster] getWidth] / double($dbu)}]
 set coef_height [expr {[[$coef getMaster] getHeight] / double($dbu)}]
-set coef_x [snap_x [expr {$core_ux - $coef_channel - $coef_width}] $core_lx $site_width]
+set coef_x [snap_x [expr {$core_ux - $coef_channel - $coef_width}] $core_lx $site_width floor]
 set coef_top [grid_top [expr {$core_ly + $coef_channel + $coef_height}] $top_pitch $top_offset ceil]
 if {$coef_x < $field_east + $channel} {
     utl::error FLW 905 "the coefficient macro overlaps the line-buffer field"

@@ -5,6 +5,7 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 optimize_mirroring
+global_connect
 utl::info FLW 920 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
 
