@@ -6,11 +6,14 @@ TECH := $(BUILD)/tech
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/sky130hd/lens_deconv/base
 BASIS_COUNT ?= 3
+REPORTS := $(BUILD)/reports
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) BASIS_COUNT=$(BASIS_COUNT)
 
-.PHONY: all tech synth floorplan place cts flow-check floorplan-check ci-flow ci clean-flow
+.PHONY: all tech synth basis-counts floorplan place place-reports picture cts flow-check floorplan-check ci-flow ci clean-flow
 
 all: place
 
@@ -24,11 +27,37 @@ $(TECH)/sky130hd/config.mk: scripts/tech_setup.tcl
 synth: tech
 	$(ORFS) synth
 
+# each basis count in a work folder of its own, for the cell counts only
+basis-counts: tech
+	for count in 2 3 4; do \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+			WORK_HOME=$(CURDIR)/$(BUILD)/basis_$$count BASIS_COUNT=$$count synth & \
+	done; wait
+	for count in 2 3 4; do \
+		echo "BASIS_COUNT $$count: $$(grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' \
+			$(BUILD)/basis_$$count/reports/sky130hd/lens_deconv/base/synth_stat.txt)"; \
+	done
+
 floorplan: tech
 	$(ORFS) floorplan
 
 place: tech
 	$(ORFS) place
+
+# timing, congestion and a picture of the placed design
+place-reports: place
+	REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=constraints/func.sdc TECH_CONFIG=$(TECH)/sky130hd/config.mk \
+		REPORT_OUT=$(REPORTS)/place openroad -exit -no_splash -no_init -threads 8 scripts/report_timing.tcl
+	REPORT_ODB=$(RESULTS)/3_place.odb REPORT_OUT=$(REPORTS)/place \
+		openroad -exit -no_splash -no_init -threads 8 scripts/report_congestion.tcl
+	cat $(REPORTS)/place/setup_summary.txt
+
+picture: place
+	mkdir -p $(REPORTS)
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DEF=$(REPORTS)/picture.def \
+		openroad -exit -no_splash -no_init scripts/layout_picture.tcl
+	klayout -zz -rd def_file=$(REPORTS)/picture.def -rd png=runs/placement.png \
+		-rd lefs="$(PLATFORM_LEFS) $(wildcard $(TECH)/lef/*.lef)" -r scripts/layout_picture.py
 
 cts: tech
 	$(ORFS) cts

@@ -1,0 +1,77 @@
+# Usage: REPORT_ODB=3_place.odb REPORT_SDC=constraints/func.sdc TECH_CONFIG=build/tech/sky130hd/config.mk \
+#        REPORT_OUT=build/reports openroad -exit scripts/report_timing.tcl
+# Setup at the slow corner on a placed design, with the sign-off mode's SDC and placement parasitics:
+# the worst paths, and the failing endpoints grouped by the module and register group at each end.
+set config [read [set channel [open $::env(TECH_CONFIG)]]]
+close $channel
+regexp -line {^export SLOW_LIB_FILES = (.*)$} $config -> libraries
+foreach library $libraries {
+    read_liberty $library
+}
+read_db $::env(REPORT_ODB)
+read_sdc $::env(REPORT_SDC)
+source [file dirname $::env(TECH_CONFIG)]/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $::env(REPORT_OUT)
+set out $::env(REPORT_OUT)
+
+proc group_of {pin} {
+    # module path and register name without its bit index, e.g. u_conv0.sum_q
+    set name [get_full_name $pin]
+    regsub {/[^/]*$} $name "" instance
+    regsub -all {\\?\[[0-9]+\\?\]} $instance "" instance
+    regsub {_reg$} $instance "" instance
+    return $instance
+}
+
+set summary [open $out/setup_summary.txt w]
+foreach clock {pix_clk hclk} {
+    set ends [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+    set worst [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+    set total 0.0
+    foreach end $ends {
+        set total [expr {$total + [get_property $end slack]}]
+    }
+    puts $summary [format "%s: %d failing endpoints, worst %s ns, total %.3f ns" $clock [llength $ends] $worst $total]
+
+    set groups [dict create]
+    foreach end $ends {
+        set points [get_property $end points]
+        set start [group_of [get_property $end startpoint]]
+        set finish [group_of [get_property $end endpoint]]
+        set cells 0
+        set cell_delay 0.0
+        set previous ""
+        foreach point $points {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                incr cells
+                set cell_delay [expr {$cell_delay + $arrival - $previous}]
+            }
+            set previous $arrival
+        }
+        set key "$start -> $finish"
+        if {![dict exists $groups $key]} {
+            dict set groups $key [list 0 [get_property $end slack] $cells $cell_delay]
+        }
+        dict set groups $key [lreplace [dict get $groups $key] 0 0 [expr {[lindex [dict get $groups $key] 0] + 1}]]
+    }
+    puts $summary [format "  %6s %8s %6s %9s  %s" endpoints worst_ns cells cell_ns "start group -> end group"]
+    foreach {key value} [lsort -stride 2 -real -index {1 1} $groups] {
+        lassign $value count slack cells cell_delay
+        puts $summary [format "  %6d %8.3f %6d %9.3f  %s" $count $slack $cells $cell_delay $key]
+    }
+}
+puts $summary ""
+close $summary
+
+report_checks -path_delay max -to [get_clocks pix_clk] -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $out/setup_pix_clk.rpt
+report_checks -path_delay max -to [get_clocks hclk] -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $out/setup_hclk.rpt
+report_tns > $out/tns.txt
+report_wns >> $out/tns.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
