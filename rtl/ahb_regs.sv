@@ -445,7 +445,9 @@ module ahb_regs (
       snapshot_height <= RESET_HEIGHT;
       snapshot_tile <= RESET_TILE;
       snapshot_noise_shift <= '0;
-      snapshot_gain <= '{default: RESET_GAIN};
+      for (int word = 0; word < 4; word++) begin
+        snapshot_gain[word] <= RESET_GAIN;
+      end
     end else begin
       snapshot_enable <= enable_q;
       snapshot_map_bank <= map_bank_q;
@@ -453,7 +455,9 @@ module ahb_regs (
       snapshot_height <= height_q;
       snapshot_tile <= tile_q;
       snapshot_noise_shift <= noise_shift_q;
-      snapshot_gain <= gain_q;
+      for (int word = 0; word < 4; word++) begin
+        snapshot_gain[word] <= gain_q[word];
+      end
     end
   end
 
@@ -623,10 +627,9 @@ module ahb_regs (
 
   // snapshot stability check
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge hclk) disable iff (!pix_rst_in_hclk_n)
-                   pending |=> $stable({snapshot_enable, snapshot_map_bank, snapshot_width, snapshot_height,
-                                        snapshot_tile, snapshot_noise_shift, snapshot_gain[0], snapshot_gain[1],
-                                        snapshot_gain[2], snapshot_gain[3]}))
+  assert property (@(posedge hclk) !$past(pending & pix_rst_in_hclk_n)
+                   || $stable({snapshot_enable, snapshot_map_bank, snapshot_width, snapshot_height, snapshot_tile,
+                               snapshot_noise_shift, snapshot_gain[0], snapshot_gain[1], snapshot_gain[2], snapshot_gain[3]}))
     else $error("snapshot changed while a commit was pending");
   /* verilator lint_on SYNCASYNCNET */
 
