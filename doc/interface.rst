@@ -220,7 +220,7 @@ Registers
      - RAM
      - not reset
 
-Addresses 0x01C and 0x034 to 0x3FC are unmapped. Fields not listed read 0 and ignore writes.
+Addresses 0x01C, 0x034 to 0x3FC and 0x800 to 0xFFC are unmapped. Fields not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
