@@ -23,6 +23,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 12500
 # constraints
 # The flow times the design with scan_en and test_mode free, so shift paths are repaired too.
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export LENS_SDC = $(SDC_FILE)
 export FLOW_SCAN_FREE = 1
 export CORNERS = slow fast
 
@@ -52,6 +53,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl

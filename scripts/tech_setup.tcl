@@ -99,7 +99,7 @@ set synth_dont_use [cells_matching $kit_cells {sdf* sdlclkp* clkbuf* clkinv* buf
 set clock_buffers [cells_matching $kit_cells {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}]
 set clock_root clkbuf_16
 set clock_gates [cells_matching $kit_cells {sdlclkp_*}]
-set hold_buffers [cells_matching $kit_cells {dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1 buf_1 buf_2}]
+set hold_buffers [cells_matching $kit_cells {dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1}]
 set scan_twins [dict create dfxtp sdfxtp dfrtp sdfrtp dfstp sdfstp]
 dict for {plain scan} $scan_twins {
     foreach drive {1 2 4} {

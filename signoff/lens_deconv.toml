@@ -32,3 +32,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["busy_reg", "u_ahb_regs.commit_ack_q_reg", "u_ahb_regs.commit_request_q_reg", "u_ahb_regs.gen_status[*].ack_q_reg", "u_ahb_regs.gen_status[*].request_q_reg"]
+reason = "the busy level and the four-phase commit and status handshakes, each bit through a two-stage bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.snapshot_*"]
+reason = "the snapshot settings stay unchanged while a commit is pending, and the pixel side loads them only after the commit request has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+modes = ["func"]
+reason = "the pixel reset from the chip's reset controller, released through a reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hresetn_pix.*"]
+modes = ["func"]
+reason = "the bus reset as seen by the pixel half of the crossings, released through a reset_sync on pix_clk"
