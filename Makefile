@@ -57,7 +57,7 @@ picture: place
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DEF=$(REPORTS)/picture.def \
 		openroad -exit -no_splash -no_init scripts/layout_picture.tcl
 	klayout -zz -rd def_file=$(REPORTS)/picture.def -rd png=runs/placement.png \
-		-rd lefs="$(PLATFORM_LEFS) $(wildcard $(TECH)/lef/*.lef)" -r scripts/layout_picture.py
+		-rd lefs="$(PLATFORM_LEFS) $(abspath $(wildcard $(TECH)/lef/*.lef))" -r scripts/layout_picture.py
 
 cts: tech
 	$(ORFS) cts

@@ -343,9 +343,17 @@ if {[catch {
         }
         dict set lengths $chain $length
         if {$last ne ""} {
-            set data_loads [lmap pin [sinks [[[$block findInst $last] findITerm Q] getNet]] {lindex $pin 1}]
-            if {[llength [lsearch -all -exact $data_loads D]] == 1 && [llength [lsearch -all -not -inline -regexp $data_loads {^(SCD|scan_out.*)$}]] == 1} {
-                fail "chain $chain ends on $last, which feeds one flop alone (a synchronizer's first stage)"
+            # a synchronizer's first stage feeds only the D pin of the next stage, on its own clock
+            set functional {}
+            foreach pin [sinks [[[$block findInst $last] findITerm Q] getNet]] {
+                lassign $pin owner name
+                if {$name ne "SCD" && !($owner eq "port" && [string match scan_out* $name])} {
+                    lappend functional $pin
+                }
+            }
+            if {[llength $functional] == 1 && [lindex $functional 0 1] eq "D"
+                && [clock_of [[$block findInst [lindex $functional 0 0]] findITerm CLK]] eq $clock} {
+                fail "chain $chain ends on $last, which feeds one flop of its clock alone (a synchronizer's first stage)"
             }
         }
     }

@@ -1,7 +1,7 @@
 # Usage: REPORT_ODB=3_place.odb REPORT_SDC=constraints/func.sdc TECH_CONFIG=build/tech/sky130hd/config.mk \
-#        REPORT_OUT=build/reports openroad -exit scripts/report_timing.tcl
+#        REPORT_OUT=build/reports [REPORT_SLACK=1.0] openroad -exit scripts/report_timing.tcl
 # Setup at the slow corner on a placed design, with the sign-off mode's SDC and placement parasitics:
-# the worst paths, and the failing endpoints grouped by the module and register group at each end.
+# the worst paths, and the endpoints under REPORT_SLACK ns grouped by the register group at each end.
 set config [read [set channel [open $::env(TECH_CONFIG)]]]
 close $channel
 regexp -line {^export SLOW_LIB_FILES = (.*)$} $config -> libraries
@@ -25,16 +25,22 @@ proc group_of {pin} {
     return $instance
 }
 
+set limit [expr {[info exists ::env(REPORT_SLACK)] ? $::env(REPORT_SLACK) : 1.0}]
 set summary [open $out/setup_summary.txt w]
 foreach clock {pix_clk hclk} {
-    set ends [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 5000 \
-        -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+    set ends [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 20000 \
+        -endpoint_path_count 1 -slack_max $limit -sort_by_slack]
     set worst [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+    set failing 0
     set total 0.0
     foreach end $ends {
-        set total [expr {$total + [get_property $end slack]}]
+        if {[get_property $end slack] < 0} {
+            incr failing
+            set total [expr {$total + [get_property $end slack]}]
+        }
     }
-    puts $summary [format "%s: %d failing endpoints, worst %s ns, total %.3f ns" $clock [llength $ends] $worst $total]
+    puts $summary [format "%s: worst %s ns, %d failing endpoints (total %.3f ns), %d under %.2f ns" \
+        $clock $worst $failing $total [llength $ends] $limit]
 
     set groups [dict create]
     foreach end $ends {
@@ -69,9 +75,9 @@ puts $summary ""
 close $summary
 
 report_checks -path_delay max -to [get_clocks pix_clk] -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 3 > $out/setup_pix_clk.rpt
+    -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/setup_pix_clk.rpt
 report_checks -path_delay max -to [get_clocks hclk] -group_path_count 5 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 3 > $out/setup_hclk.rpt
+    -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/setup_hclk.rpt
 report_tns > $out/tns.txt
 report_wns >> $out/tns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
