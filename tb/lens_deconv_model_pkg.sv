@@ -268,6 +268,7 @@ package lens_deconv_model_pkg;
     int frame_errors;
     longint last_error_edge;
     int frames_started;
+    int minimum_gaps;
     int ambiguities;
     string ambiguity;
 
@@ -290,6 +291,7 @@ package lens_deconv_model_pkg;
       frame_errors = 0;
       last_error_edge = -1;
       frames_started = 0;
+      minimum_gaps = 0;
       ambiguities = 0;
       ambiguity = "";
     endfunction
@@ -414,6 +416,7 @@ package lens_deconv_model_pkg;
           return;
         end
         if (!active.legal()) note_ambiguity({"illegal settings: ", active.describe()});
+        if (running && complete && cycle - last_line_end - 1 == 3 * (frame.width + 64)) minimum_gaps++;
         end_frame(cycle);
         frame_settings = active.copy();
         frame = new(frame_settings.width, frame_settings.height);

@@ -944,39 +944,20 @@ module lens_deconv_tb;
     lens_frame frame;
     int line_blank;
     int frame_blank;
+    settings = random_settings(0, bank);
+    configure(settings);
     for (int n = 0; n < frames; n++) begin
-      int tile = tiles[n % 5];
-      int width;
-      int height;
-      bit drops;
-      if (tile == 96) begin
-        width = range(193, 220);
-        height = 8;
-      end else if (tile >= 127) begin
-        width = range(16, 290);
-        height = range(8, 10);
-      end else begin
-        width = range(16, 10 * tile < 120 ? 10 * tile : 120);
-        height = range(8, tile == 16 ? 40 : 20);
-      end
-      if (n % 3 == 0) width = range(16, 24);
-      phase = $sformatf("random frame %0d: %0dx%0d tile %0d", n, width, height, tile);
-      bank = 1 - bank;
-      settings = make_settings(width, height, tile, bank);
-      random_gains(settings);
-      random_map(range(0, 1) ? 128 : 40);
-      configure(settings);
-      frame = random_image(width, height, range(0, 5));
+      bit drops = range(0, 1);
+      phase = $sformatf("random frame %0d: %0dx%0d tile %0d", n, settings.width, settings.height, settings.tile);
+      frame = random_image(settings.width, settings.height, range(0, 5));
       line_blank = range(0, 1) ? 64 : range(64, 120);
-      drops = range(0, 1);
-      frame_blank = 3 * (width + 64) + (drops ? 120 : 0);
-      wait_stim(2);
-      repeat (8) @(negedge pix_clk);
+      frame_blank = 3 * (settings.width + 64) + (range(0, 2) > 0 ? 0 : range(1, 200));
       build_frame(frame, line_blank, frame_blank);
+      // drops stay clear of the last normal line, so the end-of-frame lines are not delayed
       if (drops)
-        for (int y = 0; y + 3 < height; y++) begin
+        for (int y = 0; y + 4 < settings.height; y++) begin
           int budget = range(0, 32);
-          int start = production_start(y) + range(-10, width);
+          int start = production_start(y) + range(-10, settings.width);
           while (budget > 0) begin
             int length = range(1, budget);
             ready_low(start, length);
@@ -984,13 +965,43 @@ module lens_deconv_tb;
             start += length + range(1, 6);
           end
         end
+      // the next frame follows at exactly the blanking above, so its settings go in while this one runs
+      wait_stim(2);
       push_work();
-      wait_stim(frame_blank / 2);
+      wait_beat(1);
+      if (n + 1 < frames) begin
+        bank = 1 - bank;
+        settings = random_settings(n + 1, bank);
+        configure(settings);
+      end
     end
     wait_drained("random frames");
     check_status("random frames");
+    $display("%0d of %0d frames followed their predecessor at the minimum frame blanking", seq.minimum_gaps, frames);
   endtask
 
+  function automatic lens_settings random_settings(int n, int bank);
+    int tiles[5] = '{16, 17, 96, 127, 128};
+    int tile = tiles[n % 5];
+    int width;
+    int height;
+    lens_settings settings;
+    if (tile == 96) begin
+      width = range(193, 220);
+      height = 8;
+    end else if (tile >= 127) begin
+      width = range(16, 290);
+      height = range(8, 10);
+    end else begin
+      width = range(16, 120);
+      height = range(8, tile == 16 ? 40 : 20);
+    end
+    if (n % 3 == 0) width = range(16, 24);
+    settings = make_settings(width, height, tile, bank);
+    random_gains(settings);
+    random_map(range(0, 1) ? 128 : 40);
+    return settings;
+  endfunction
 
   function automatic void idle_beats(int count);
     repeat (count) work.push_back('{default: 1'b0, ready: 1'b1});
@@ -1110,6 +1121,24 @@ module lens_deconv_tb;
     wait_drained(phase);
     check_status(phase, 0, 1, 1, 0);
 
+    // the frame start pixel is the whole first line
+    phase = "valid low right after the frame start";
+    first = random_image(32, 8, 0);
+    build_frame(first, 64, 3 * (32 + 64));
+    for (int x = 1; x < 32; x++) work[x].valid = 1'b0;
+    build_frame(second, 64, 3 * (32 + 64), 1);
+    push_work();
+    wait_drained(phase);
+    check_status(phase, 0, 1, 1, 0);
+
+    phase = "line start right after the frame start";
+    build_frame(first, 64, 3 * (32 + 64));
+    for (int i = 1; i < work_line[1]; i++) work.delete(1);
+    build_frame(second, 64, 3 * (32 + 64), 1);
+    push_work();
+    wait_drained(phase);
+    check_status(phase, 0, 1, 1, 0);
+
     phase = "early line start";
     first = random_image(32, 8, 0);
     build_frame(first, 64, 3 * (32 + 64));
@@ -1159,7 +1188,11 @@ module lens_deconv_tb;
     write_settings(settings);
     commit_settings();
     first = random_image(32, 8, 1);
-    run_frame(first, 64, 3 * (32 + 64), phase);
+    build_frame(first, 64, 3 * (32 + 64));
+    for (int x = 1; x < 32; x++) work[x].valid = 1'b0;
+    build_frame(second, 64, 3 * (32 + 64), 1);
+    push_work();
+    wait_drained(phase);
     wait_not_pending(phase);
     check_status(phase, 0, 0, 0, 0);
     settings.enable = 1;
@@ -1610,6 +1643,14 @@ module lens_deconv_tb;
     write_settings(settings);
     commit_settings();
     run_frame(random_image(128, 10, 1), 64, 3 * (128 + 64), phase);
+    check_status(phase, 0, 0, 1, 0);
+
+    phase = "tile 16, full width of the grid";
+    random_map(128);
+    settings = make_settings(160, 8, 16, 1);
+    random_gains(settings);
+    configure(settings);
+    run_frame(random_image(160, 8, 0), 64, 3 * (160 + 64), phase);
     check_status(phase, 0, 0, 1, 0);
 
     phase = "tile 16, full height of the grid";
