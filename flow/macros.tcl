@@ -97,6 +97,20 @@ if {$coef_x < $field_east + $channel} {
 }
 place $coef $coef_x [expr {$coef_top - $coef_height}] R0
 
+# channels beside the macros
+# Left alone, the placer fills the narrow channels west of bank 0 and between the banks with logic,
+# and their wires then cross over the macros. Soft blockages keep global placement out of them, so
+# they stay free for the macros' side pins, while buffers may still be legalized there.
+for {set slice 0} {$slice < 3} {incr slice} {
+    set west_edge [$core xMin]
+    for {set bank 0} {$bank < 3} {incr bank} {
+        set box [[dict get $line_macros $bank,$slice] getBBox]
+        set blockage [odb::dbBlockage_create $block $west_edge [$box yMin] [$box xMin] [$box yMax]]
+        $blockage setSoft
+        set west_edge [$box xMax]
+    }
+}
+
 foreach inst [concat [dict values $line_macros] $coef_macros] {
     set box [$inst getBBox]
     puts [format "macro %-40s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \

@@ -1,7 +1,10 @@
 # timing repair after placement
-# Setup is repaired on the placed design at both corners, the slow one binding, and the cells
-# are legalized again. Hold waits for the clock tree.
+# Slew, capacitance and then setup are repaired on the placed design at both corners, the slow one
+# binding, and the cells are legalized again. Hold waits for the clock tree. The design repair runs
+# again here because legalization stretches some long nets past the slew limit, such as the write
+# data that runs round the north macros to their write ports.
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper -setup
 detailed_placement
 optimize_mirroring
@@ -11,5 +14,6 @@ estimate_parasitics -placement
 
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 \
     > $::env(REPORTS_DIR)/3_place_paths.rpt
