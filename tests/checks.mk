@@ -44,7 +44,8 @@ endef
 
 scan-sim: $(CHECKS)/sram_models.v
 	$(call scan_shift,$(CHECKS)/scan,)
-	vvp -n $(CHECKS)/scan/scan_shift.vvp | tee $(CHECKS)/scan/scan_shift.log
+	vvp -n $(CHECKS)/scan/scan_shift.vvp > $(CHECKS)/scan/scan_shift.log || { cat $(CHECKS)/scan/scan_shift.log; exit 1; }
+	cat $(CHECKS)/scan/scan_shift.log
 
 # the scan input of one flop in the middle of chain 3 left open: the run must fail on that chain alone
 scan-sim-fault: $(CHECKS)/sram_models.v
@@ -64,7 +65,9 @@ fourstate: $(CHECKS)/sram_models.v
 	mkdir -p $(CHECKS)/fourstate
 	$(call GATE_SIM,$(CHECKS)/fourstate/reset.vvp,tests/fourstate/reset_tb.sv $(FOURSTATE_NETLIST))
 	for order in pixel_first bus_first; do \
-		vvp -n $(CHECKS)/fourstate/reset.vvp +order=$$order | tee $(CHECKS)/fourstate/reset_$$order.log; \
+		vvp -n $(CHECKS)/fourstate/reset.vvp +order=$$order > $(CHECKS)/fourstate/reset_$$order.log \
+			|| { cat $(CHECKS)/fourstate/reset_$$order.log; exit 1; }; \
+		cat $(CHECKS)/fourstate/reset_$$order.log; \
 	done
 
 # the reset pin of the output buffer's count bit 0 tied inactive: the pixel outputs must go unknown
