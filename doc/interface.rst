@@ -124,7 +124,7 @@ Ports
      - north
      - scan chains 0 to 7 (0 to 6 on ``pix_clk``, 7 on ``hclk``)
 
-Every output is driven from a flop. ``scan_out`` is low until the flow stitches the chains. In functional use ``scan_en`` and ``test_mode`` are held at 0.
+Every output is driven from a flop. In functional use ``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` then shows the last flop of each chain, whose value is not defined.
 
 Pixel input
 -----------

@@ -1,2 +1,0 @@
-# cells added by port buffering and repair join the supplies
-global_connect
