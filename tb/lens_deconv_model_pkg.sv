@@ -164,6 +164,8 @@ package lens_deconv_model_pkg;
     int v1 = map.weight(settings.map_bank, tx + 1, ty, basis) * (256 - b)
         + map.weight(settings.map_bank, tx + 1, ty + 1, basis) * b;
     int w = (v0 * (256 - a) + v1 * a + 32768) >>> 16;
+    if (v0 < -32768 || v0 > 32512 || v1 < -32768 || v1 > 32512)
+      $error("model: line register value out of range at (%0d, %0d): %0d %0d", x, y, v0, v1);
     if (a < 0 || a > 255 || b < 0 || b > 255 || w < -128 || w > 127)
       $error("model: weight out of range at (%0d, %0d): a %0d b %0d w %0d", x, y, a, b, w);
     return w;
@@ -269,6 +271,7 @@ package lens_deconv_model_pkg;
     longint last_error_edge;
     int frames_started;
     int minimum_gaps;
+    bit track;
     int ambiguities;
     string ambiguity;
 
@@ -292,6 +295,7 @@ package lens_deconv_model_pkg;
       last_error_edge = -1;
       frames_started = 0;
       minimum_gaps = 0;
+      track = 1;
       ambiguities = 0;
       ambiguity = "";
     endfunction
@@ -410,6 +414,10 @@ package lens_deconv_model_pkg;
             armed = 0;
             last_load = cycle;
           end else note_ambiguity($sformatf("frame start at cycle %0d too close to COMMIT", cycle));
+        end
+        if (!track) begin
+          running = 0;
+          return;
         end
         if (!active.enable) begin
           if (running && !complete) note_ambiguity("disabled frame start during a frame");

@@ -73,12 +73,13 @@ module lens_deconv_tb;
 
   // error log
   int errors = 0;
+  int errors_shown = 40;
   string test_name = "workload";
   string phase = "start";
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= 40) $display("ERROR %0.2f ns [%s] %s", $realtime, phase, text);
+    if (errors <= errors_shown) $display("ERROR %0.2f ns [%s] %s", $realtime, phase, text);
   endfunction
 
   function automatic int range(int low, int high);
@@ -108,15 +109,8 @@ module lens_deconv_tb;
   end
 
   longint pix_edge = 0;
-  longint hclk_edge = 0;
-  real hclk_edge_time = 0.0;
 
   always @(posedge pix_clk) pix_edge <= pix_edge + 1;
-
-  always @(posedge hclk) begin
-    hclk_edge <= hclk_edge + 1;
-    hclk_edge_time = $realtime;
-  end
 
   // reference model state
   lens_map coef = new();
@@ -158,8 +152,12 @@ module lens_deconv_tb;
   int frames_done_bus = 0;
   int frame_errors_mark = 0;
   int ambiguities_seen = 0;
+  int errors_seen = 0;
+  longint bus_quiet_until = -1;
+  logic [2:0] status_either = 0;
   longint last_ready_low = -1000;
   int line_period = 0;
+  bit free_output = 0;
 
   // per output line statistics
   int line_frame = -1;
@@ -223,7 +221,13 @@ module lens_deconv_tb;
 
     if (item.last) begin
       if (item.optional) fail($sformatf("frame %0d ended early but its last pixel was sent", item.frame));
-      else frames_done++;
+      else begin
+        frames_done++;
+        if (cycle - PIPELINE_EDGES - 1 <= bus_quiet_until) begin
+          frames_done_mark++;
+          frames_done_bus++;
+        end
+      end
     end
   endfunction
 
@@ -252,6 +256,8 @@ module lens_deconv_tb;
       lost_items.push_back(seq.issued[index]);
       seq.issued.delete(index);
       lost++;
+      if (cycle <= bus_quiet_until + 2) lost_mark++;
+      if (cycle > bus_quiet_until && cycle <= bus_quiet_until + 2) status_either[0] = 1;
     end else occupancy++;
   endfunction
 
@@ -303,9 +309,17 @@ module lens_deconv_tb;
         fail("pixel outputs not 0 during pixel reset");
     end else begin
       reset_negedges = 0;
-      if (transfer_next) take_transfer(cycle);
-      produce(cycle);
-      if (pix_checks) check_outputs(cycle);
+      if (free_output) begin
+        occupancy = 0;
+        if (pix_out_valid !== 1'b1 && {pix_out_data, pix_out_frame_start, pix_out_line_start} !== 14'd0)
+          fail("data or flags not 0 while valid is low");
+        if (held && (pix_out_valid !== 1'b1 || {pix_out_data, pix_out_frame_start, pix_out_line_start} !== held_value))
+          fail("output changed before the pixel transferred");
+      end else begin
+        if (transfer_next) take_transfer(cycle);
+        produce(cycle);
+        if (pix_checks) check_outputs(cycle);
+      end
     end
 
     if (stim.size() > 0) begin
@@ -324,6 +338,15 @@ module lens_deconv_tb;
     held_value = {pix_out_data, pix_out_frame_start, pix_out_line_start};
 
     seq.sample(cycle + 1, pix_rst_n, beat.valid, int'(beat.data), beat.frame_start, beat.line_start);
+    // status events from before a bus reset and up to 3 cycles after its release are discarded
+    if (seq.frame_errors != errors_seen) begin
+      if (cycle + 1 <= bus_quiet_until) frame_errors_mark += seq.frame_errors - errors_seen;
+      else if (cycle + 1 <= bus_quiet_until + 2) begin
+        frame_errors_mark += seq.frame_errors - errors_seen;
+        status_either[1] = 1;
+      end
+      errors_seen = seq.frame_errors;
+    end
     if (seq.ambiguities != ambiguities_seen) begin
       ambiguities_seen = seq.ambiguities;
       fail({"bench stimulus left the outcome open: ", seq.ambiguity});
@@ -372,13 +395,13 @@ module lens_deconv_tb;
   logic dp_resp = 0;
   int previous_kind = KIND_NONE;
   bit last_hready = 1;
-  real last_write_end = 0.0;
   bit bus_checks = 0;
 
   // irq model, used while no pixel event can arrive
   bit status_known = 0;
   logic [2:0] status_model = 0;
   logic irq_expected = 0;
+  logic [2:0] irq_enable_before = 0;
   bit irq_expected_valid = 0;
 
   function automatic bit is_register(logic [11:0] addr);
@@ -447,7 +470,6 @@ module lens_deconv_tb;
           if (dp_resp != dp_error) fail($sformatf("access to %h: hresp %0d, expected %0d", dp.addr, dp_resp, dp_error));
           if (dp.write && !dp_error) begin
             previous_kind = is_coef(dp.addr) ? KIND_COEF_WRITE : KIND_REG_WRITE;
-            last_write_end = hclk_edge_time;
             note_write(dp.addr, dp.wdata);
           end
         end
@@ -518,7 +540,10 @@ module lens_deconv_tb;
       end
     end
 
-    // irq is a flop of the enabled status bits
+    // irq is a flop of the enabled status bits, so it is low whenever nothing is enabled
+    if (hresetn && bus_checks && irq_enable_before == 3'd0 && irq_enable == 3'd0 && irq !== 1'b0)
+      fail("irq high with no source enabled");
+    irq_enable_before = irq_enable;
     if (hresetn && bus_checks && status_known && irq_expected_valid && irq !== irq_expected)
       fail($sformatf("irq %b, expected %b (status %b, enable %b)", irq, irq_expected, status_model, irq_enable));
     irq_expected = |(status_model & irq_enable);
@@ -633,6 +658,8 @@ module lens_deconv_tb;
       fail($sformatf("%s: %0d pixels lost, expected %0d", what, lost - lost_mark, lost_expected));
     expected = {frames_done != frames_done_mark, seq.frame_errors != frame_errors_mark, lost != lost_mark};
     reg_read(ADDR_STATUS, status);
+    expected = (expected & ~status_either) | (status[2:0] & status_either);
+    status_either = 0;
     if (status[2:0] !== expected || status[8] !== busy_expected || status[9] !== 1'b0 || status[31:10] !== 0
         || status[7:3] !== 0)
       fail($sformatf("%s: STATUS %h, expected sticky %b busy %b (lost %0d, errors %0d, done %0d)", what, status,
@@ -650,15 +677,15 @@ module lens_deconv_tb;
     frames_done_mark = frames_done;
   endtask
 
-  // after a reset that may have caught a frame done event in flight: accept one more or one less, then follow it
-  task automatic resync_status(string what);
+  // after a reset that may have caught a frame done event in flight: accept one less or up to 'extra' more
+  task automatic resync_status(string what, int extra = 1);
     logic [31:0] count;
     int expected;
     repeat (60) @(negedge hclk);
     expected = frames_done - frames_done_bus;
     reg_read(ADDR_FRAME_COUNT, count);
-    if (int'(count) < expected - 1 || int'(count) > expected + 1)
-      fail($sformatf("%s: FRAME_COUNT %0d, expected %0d give or take one", what, count, expected));
+    if (int'(count) < expected - 1 || int'(count) > expected + extra)
+      fail($sformatf("%s: FRAME_COUNT %0d, expected %0d to %0d", what, count, expected - 1, expected + extra));
     frames_done_bus = frames_done - int'(count);
     reg_write(ADDR_STATUS, 32'h7);
     status_known = 0;
@@ -685,6 +712,7 @@ module lens_deconv_tb;
     @(posedge hclk);
     #(offset);
     hresetn = 0;
+    bus_quiet_until = 64'h3FFF_FFFF_FFFF_FFFF;
   endtask
 
   function automatic void bus_reset_model(bit snapshot_clears);
@@ -702,6 +730,7 @@ module lens_deconv_tb;
     @(posedge hclk);
     #1;
     hresetn = 1;
+    bus_quiet_until = pix_edge + 2;
   endtask
 
   task automatic bus_reset_pulse(bit snapshot_clears, int hclk_cycles = 4, real offset = 1.0);
@@ -717,12 +746,14 @@ module lens_deconv_tb;
     #1;
     hresetn = 0;
     pix_rst_n = 0;
+    bus_quiet_until = 64'h3FFF_FFFF_FFFF_FFFF;
     flush_stim();
     status_known = 0;
     bus_reset_model(1);
     repeat (4) @(posedge hclk);
     #1;
     hresetn = 1;
+    bus_quiet_until = pix_edge + 2;
     @(posedge pix_clk);
     #2;
     pix_rst_n = 1;
@@ -1011,15 +1042,10 @@ module lens_deconv_tb;
     while (work.size() > length) void'(work.pop_back());
   endfunction
 
-  function automatic lens_frame small_frame(lens_settings settings, int style = 1);
-    return random_image(settings.width, settings.height, style);
-  endfunction
-
   // ready drops against the 32-entry buffer
   task automatic test_ready();
     lens_settings settings = make_settings(64, 16, 16, 0);
     lens_frame frame;
-    int lost_before;
     int start;
     int expected_lost[13] = '{0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 4, 0, 0};
     phase = "ready setup";
@@ -1200,6 +1226,40 @@ module lens_deconv_tb;
     commit_settings();
     run_frame(second, 64, 3 * (32 + 64), "enabled again");
     check_status("enabled again", 0, 0, 1, 0);
+
+    test_illegal_settings();
+  endtask
+
+
+  // settings outside their ranges give undefined pixels, but the block must not lock up
+  task automatic test_illegal_settings();
+    int widths[7] = '{8, 32, 32, 200, 3, 3, 32};
+    int heights[7] = '{8, 2, 8, 8, 3, 3, 8};
+    int tiles[7] = '{16, 16, 200, 16, 16, 8, 8};
+    lens_settings settings;
+    for (int n = 0; n < 7; n++) begin
+      phase = $sformatf("illegal settings %0dx%0d tile %0d", widths[n], heights[n], tiles[n]);
+      settings = make_settings(widths[n], heights[n], tiles[n], 0);
+      write_settings(settings);
+      commit_settings();
+      free_output = 1;
+      seq.track = 0;
+      run_frame(random_image(widths[n], heights[n], 0), 64, 3 * (widths[n] + 64) + 400, phase);
+      repeat (400) @(negedge pix_clk);
+
+      // the frame after may end the illegal one; only the one after that is judged
+      settings = make_settings(32, 8, 16, 0);
+      random_gains(settings);
+      write_settings(settings);
+      commit_settings();
+      run_frame(random_image(32, 8, 2), 64, 3 * (32 + 64), phase);
+      repeat (100) @(negedge pix_clk);
+      seq.track = 1;
+      free_output = 0;
+      resync_status(phase, 2);
+      run_frame(random_image(32, 8, 1), 64, 3 * (32 + 64), phase);
+      check_status(phase, 0, 0, 1, 0);
+    end
   endtask
 
   // pixel reset, bus reset and both, at their minimum lengths and swept across the handshakes
@@ -1370,6 +1430,48 @@ module lens_deconv_tb;
       check_status(phase, 0, 0, 1, 0);
     end
 
+    // a bus reset discards every status event from before it, including one whose handshake is under way
+    settings = make_settings(32, 8, 16, 0);
+    random_gains(settings);
+    write_settings(settings);
+    commit_settings();
+    for (int k = 0; k < 14; k++) begin
+      int error_beat;
+      phase = $sformatf("bus reset %0d hclk cycles from a frame error", k - 2);
+      frame = random_image(32, 8, 0);
+      build_frame(frame, 64, 3 * (32 + 64));
+      error_beat = work_line[2] + 10;
+      for (int x = 10; x < 32; x++) work[work_line[2] + x].valid = 1'b0;
+      push_work();
+      wait_beat(error_beat - 4);
+      repeat (k) @(posedge hclk);
+      bus_reset_pulse(1, 4, range(1, 18));
+      wait_drained(phase);
+      check_status(phase, 0, 0, 0, 0);
+      run_frame(random_image(32, 8, 1), 64, 3 * (32 + 64), phase);
+      check_status(phase, 0, 0, 1, 0);
+    end
+
+    // events in the first pix_clk cycles after a bus reset are discarded, later ones are kept
+    for (int j = 0; j < 8; j++) begin
+      int error_beat;
+      phase = $sformatf("frame error about %0d cycles after a bus reset", j);
+      frame = random_image(32, 8, 0);
+      build_frame(frame, 64, 3 * (32 + 64));
+      error_beat = work_line[2] + 10;
+      for (int x = 10; x < 32; x++) work[work_line[2] + x].valid = 1'b0;
+      push_work();
+      wait_beat(error_beat - 30);
+      bus_reset_start(range(1, 18));
+      bus_reset_model(1);
+      wait_beat(error_beat - j - 1);
+      bus_reset_end();
+      wait_drained(phase);
+      check_status(phase, 0, -1, 0, 0);
+      run_frame(random_image(32, 8, 1), 64, 3 * (32 + 64), phase);
+      check_status(phase, 0, 0, 1, 0);
+    end
+
     // bus reset during a COEF write changes no other word
     phase = "bus reset during a COEF write";
     for (int i = 0; i < 256; i++) reg_write(ADDR_COEF + 12'(4 * i), $urandom);
@@ -1381,10 +1483,12 @@ module lens_deconv_tb;
       while (!(dp_valid && dp.id == id)) @(negedge hclk);
       #(1.0 + 4.0 * n);
       hresetn = 0;
+      bus_quiet_until = 64'h3FFF_FFFF_FFFF_FFFF;
       bus_reset_model(1);
       repeat (4) @(posedge hclk);
       #1;
       hresetn = 1;
+      bus_quiet_until = pix_edge + 2;
       for (int i = 0; i < 256; i++) begin
         reg_read(ADDR_COEF + 12'(4 * i), data);
         if (i == word) begin
@@ -1403,8 +1507,8 @@ module lens_deconv_tb;
                                   12'h024, 12'h028, 12'h02C};
     logic [31:0] masks[9] = '{32'h3, 32'h7, 32'h03FF_07FF, 32'hFF, 32'hF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
                               32'hFFFF_FFFF, 32'hFFFF_FFFF};
-    logic [11:0] bad[12] = '{12'h01C, 12'h034, 12'h038, 12'h100, 12'h200, 12'h3FC, 12'h001, 12'h002, 12'h003,
-                             12'h011, 12'h402, 12'h7FF};
+    logic [11:0] bad[15] = '{12'h01C, 12'h034, 12'h038, 12'h100, 12'h200, 12'h3FC, 12'h001, 12'h002, 12'h003,
+                             12'h011, 12'h402, 12'h7FF, 12'h800, 12'hA04, 12'hFFC};
     logic [31:0] data;
     ahb_result_t result;
     lens_settings settings;
@@ -1727,6 +1831,7 @@ module lens_deconv_tb;
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("errors_shown=%d", errors_shown)) errors_shown = 40;
     void'($urandom(seed));
     #1;
     if (check_tables() != 0) fail("lens tables disagree with the plan");
