@@ -42,7 +42,8 @@ foreach inst $plain_flops {
 set left 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match *sdf* [$master getName]] && ![string match *dlclkp* [$master getName]]} {
+    if {[$master isSequential] && ![$master isBlock] && ![string match *sdf* [$master getName]]
+        && [$master getName] ni $::env(CLOCK_GATE_CELLS)} {
         utl::warn FLW 930 "[$inst getName] ([$master getName]) has no scan twin"
         incr left
     }

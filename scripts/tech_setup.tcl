@@ -97,7 +97,6 @@ lappend flow_dont_use {*}[cells_matching $kit_cells {clkdlybuf* dlygate* dlymeta
 set synth_dont_use [cells_matching $kit_cells {sdf* sdlclkp* clkbuf* clkinv* bufbuf* bufinv*}]
 
 set clock_buffers [cells_matching $kit_cells {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}]
-set clock_root clkbuf_16
 set clock_gates [cells_matching $kit_cells {sdlclkp_*}]
 set hold_buffers [cells_matching $kit_cells {dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1}]
 set scan_twins [dict create dfxtp sdfxtp dfrtp sdfrtp dfstp sdfstp]
@@ -109,7 +108,7 @@ dict for {plain scan} $scan_twins {
         }
     }
 }
-foreach name [concat $clock_buffers $clock_gates $clock_root] {
+foreach name [concat $clock_buffers $clock_gates] {
     if {$name in $flow_dont_use} {
         puts stderr "tech_setup: $name is listed for use and barred at once"
         exit 1
@@ -303,7 +302,6 @@ append config "export ADDITIONAL_LEFS += $sram_lefs\n"
 append config "export DONT_USE_CELLS += [with_prefix $flow_dont_use]\n"
 append config "export SYNTH_DONT_USE_CELLS = [with_prefix $synth_dont_use]\n"
 append config "export CTS_BUF_LIST = [with_prefix $clock_buffers]\n"
-append config "export CTS_ROOT_BUFFER = [with_prefix $clock_root]\n"
 append config "export CLOCK_GATE_CELLS = [with_prefix $clock_gates]\n"
 append config "export HOLD_BUFFER_CELLS = [with_prefix $hold_buffers]\n"
 append config "export SCAN_TWINS = [join [lmap {plain scan} $scan_twins {string cat $prefix$plain : $prefix$scan}]]\n"
