@@ -62,11 +62,11 @@ picture: place
 cts: tech
 	$(ORFS) cts
 
-# checks on the globally placed design
-PLACED := $(RESULTS)/3_3_place_gp.odb
+# checks on the placed design, after global placement, legalization and placement repair
+PLACED := $(RESULTS)/3_place.odb
 
 $(PLACED): tech
-	$(ORFS) $(PLACED)
+	$(ORFS) place
 
 flow-check: $(PLACED)
 	for sdc in constraints/func.sdc constraints/shift.sdc; do \
