@@ -1,0 +1,10 @@
+run,netlist,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,gr_overflow,drc,cell_area_um2,utilization_pct,record,note
+bring-up,stand-in with the ten macros,placement,-0.01,-0.02,,0,,12914,45.1,floorplan_bring_up.rst,flow SDC with scan_en free; proves the outline grid pins and chains only
+basis-2,BASIS_COUNT 2,synthesis,,,,,,234571,,basis_count.rst,34936 cells
+basis-3,BASIS_COUNT 3,synthesis,,,,,,286974,,basis_count.rst,43914 cells; chosen
+basis-4,BASIS_COUNT 4,synthesis,,,,,,338870,,basis_count.rst,52262 cells
+place-1,BASIS_COUNT 3,placement,0.087,0.0,,343,,350973,47,placement.rst,setup at ss_100C_1v60 in func with placement parasitics and ideal clocks; logic in the channels beside the macros
+place-2,BASIS_COUNT 3,placement,0.037,0.0,,0,,352656,47,placement.rst,soft blockages over the channels beside the macros; design repair after legalization
+place-3,BASIS_COUNT 3,placement,0.037,0.0,,0,,352656,47,placement.rst,inclusive regions for the capture registers had no effect
+place-4,BASIS_COUNT 3,placement,0.207,0.0,,,,350889,47,placement.rst,153 of 216 capture registers moved to their read ports
+place-5,BASIS_COUNT 3,placement,0.047,0.0,,0,,348135,47,placement.rst,all 216 capture registers at their read ports with the read-data buffers taken out
