@@ -37,6 +37,11 @@ macro row, keep global placement out of them. Buffers may still be legalized the
 channels between the rows stay open. The logic then gathered at the east mouth of the first
 channel and east of the field, and the overflow went to zero.
 
+.. image:: placement.png
+
+The picture of the last run is drawn by ``make picture`` from its placed database: cell and macro
+outlines in blue, the met5 straps in yellow and the pins in red, with the tap cells left out.
+
 Capture registers
 -----------------
 
