@@ -807,7 +807,7 @@ module lens_deconv_tb;
     while (stim.size() > left) @(negedge pix_clk);
   endtask
 
-  task automatic wait_drained(string what, int limit = 200000);
+  task automatic wait_drained(string what, int limit = 50000);
     int guard = 0;
     while (stim.size() > 0 || seq.issued.size() > 0) begin
       @(negedge pix_clk);
@@ -1499,6 +1499,48 @@ module lens_deconv_tb;
           fail($sformatf("%s to word %0d changed word %0d: %h, expected %h", phase, word, i, data, coef.word[i]));
       end
     end
+
+    // bus reset in the wait states of a read, then accesses from h1 on
+    phase = "bus reset during wait states";
+    for (int scenario = 0; scenario < 4; scenario++)
+      for (int stall = 0; stall < (scenario == 0 ? 2 : 1); stall++) begin
+        int word = range(0, 255);
+        logic [31:0] old_value = coef.word[word];
+        logic [31:0] new_value = ~old_value;
+        int target;
+        int ids[2];
+        case (scenario)
+          0: begin
+            void'(ahb_push(1, ADDR_COEF + 12'(4 * word), new_value));
+            target = ahb_push(0, ADDR_COEF + 12'(4 * word), 0);
+          end
+          1: begin
+            void'(ahb_push(1, ADDR_GAIN, 32'h0102_0304));
+            target = ahb_push(0, ADDR_GAIN, 0);
+          end
+          2: target = ahb_push(0, ADDR_COEF + 12'(4 * word), 0);
+          default: target = ahb_push(1, 12'h01C, 32'h1);
+        endcase
+        while (!(dp_valid && dp.id == target && dp_waits >= stall)) @(negedge hclk);
+        #(2.0 + 3.0 * scenario);
+        hresetn = 0;
+        bus_quiet_until = 64'h3FFF_FFFF_FFFF_FFFF;
+        bus_reset_model(1);
+        repeat (3) @(posedge hclk);
+        ids[0] = ahb_push(0, ADDR_COEF + 12'(4 * word), 0);
+        ids[1] = ahb_push(0, ADDR_GAIN, 0);
+        @(posedge hclk);
+        #1;
+        hresetn = 1;
+        bus_quiet_until = pix_edge + 2;
+        ahb_wait(ids[0], result);
+        if (result.rdata !== old_value && result.rdata !== new_value)
+          fail($sformatf("%s %0d: COEF word %0d reads %h", phase, scenario, word, result.rdata));
+        coef.word[word] = result.rdata;
+        ahb_wait(ids[1], result);
+        if (result.rdata !== 32'h8080_8080) fail($sformatf("%s %0d: GAIN0 reads %h", phase, scenario, result.rdata));
+        reg_check(ADDR_STATUS, 32'h0, phase);
+      end
   endtask
 
   // register file, responses and wait states
@@ -1822,7 +1864,7 @@ module lens_deconv_tb;
   endfunction
 
   initial begin
-    #(20_000_000);
+    #(8_000_000);
     fail("watchdog expired");
     finish_run();
   end
