@@ -72,6 +72,9 @@ set_output_delay {*}$bus_outside -min 0.0 [get_ports {scan_out[7]}]
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_input_delay {*}$pix_outside -max 6.25 $test_ports
     set_input_delay {*}$pix_outside -min 0.0 $test_ports
+    # Setup from the test ports counts only in shift mode, at 40 ns, where sign-off times it. Within
+    # the flow it would have scan_en reach every flop in one pixel period, so it is not repaired here.
+    set_false_path -setup -from $test_ports
 }
 
 # pixel reset

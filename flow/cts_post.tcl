@@ -1,0 +1,69 @@
+# clock roots at the pins
+# Each clock port drives one buffer beside its pin. The port alone, driving the 1.7 mm to the middle
+# of the tree, reached 0.65 ns of transition at the slow corner.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach clock {pix_clk hclk} {
+    lassign [[$block findBTerm $clock] getFirstPinLocation] found x y
+    set x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, $x)) / double($dbu)}]
+    set y [expr {max([$core yMin], min([$core yMax] - 10 * $dbu, $y)) / double($dbu)}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $clock] -location [list $x $y] \
+        -buffer_name ${clock}_root -net_name ${clock}_trunk
+}
+
+# macro clock pins
+# Each SRAM clock pin is driven by a buffer of its own beside the pin. Driven from the tree's
+# clusters, the pins reached up to 1.7 ns of transition at the slow corner.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![string match clk* $pin_name] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        set pin [get_pins [$inst getName]/$pin_name]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name [$inst getName]_${pin_name}_buffer -net_name [$inst getName]_${pin_name}
+    }
+}
+
+# long clock wires
+# The tree builder sizes its wires for the library's 1.5 ns transition limit. Clock wires over
+# 700 um are buffered again, which took the worst clock pin from 1.23 to 0.52 ns at the slow corner.
+repair_clock_nets -max_wire_length 700
+detailed_placement
+
+# constraints on the built tree
+# Port budgets count from the mean clock arrival at the registers, which exists only now, so the
+# SDC is read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(LENS_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# timing repair at both corners
+repair_design_helper
+repair_timing_helper -setup
+
+# hold repair frees the delay cells, which the rest of the flow leaves alone
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_BUFFER_CELLS)
+
+# the hold buffers load some nets past the slew limit
+repair_design_helper
+
+detailed_placement
+global_connect
+utl::info FLW 950 "Placement violations [check_placement -verbose]."
+
+estimate_parasitics -placement
+report_clock_skew -setup
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators

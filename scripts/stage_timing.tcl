@@ -1,0 +1,33 @@
+# Usage: STAGE_ODB=4_cts.odb STAGE_OUT=figures.txt [STAGE_SPEF=ss.spef] [STAGE_PROPAGATED=1]
+#        [STAGE_NET_DELAYS=net_delays.txt] TECH_CONFIG=build/tech/sky130hd/config.mk openroad -exit scripts/stage_timing.tcl
+# Setup and hold at ss_100C_1v60 in the func mode of the sign-off SDC, from a stage's database with
+# the set-up's wire RC (placement estimate) or with extracted parasitics when STAGE_SPEF is given.
+set config [read [set channel [open $::env(TECH_CONFIG)]]]
+close $channel
+regexp -line {^export SLOW_LIB_FILES = (.*)$} $config -> libraries
+foreach library $libraries {
+    read_liberty $library
+}
+read_db $::env(STAGE_ODB)
+if {[info exists ::env(STAGE_PROPAGATED)] && $::env(STAGE_PROPAGATED)} {
+    set ::clock_tree_built 1
+}
+read_sdc constraints/func.sdc
+if {[info exists ::env(STAGE_SPEF)]} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(STAGE_SPEF)] 1]
+    read_spef $::env(STAGE_SPEF)
+} else {
+    source [file dirname $::env(TECH_CONFIG)]/setRC.tcl
+    estimate_parasitics -placement
+}
+
+set figures [open $::env(STAGE_OUT) w]
+puts $figures "setup_wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $figures "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
+puts $figures "setup_tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+close $figures
+report_checks -path_delay max -group_path_count 5 -format end
+if {[info exists ::env(STAGE_NET_DELAYS)]} {
+    source [file dirname [info script]]/net_delays.tcl
+    write_net_delays $::env(STAGE_NET_DELAYS)
+}
