@@ -244,7 +244,7 @@ package lens_deconv_model_pkg;
     return faults;
   endfunction
 
-  // Input acceptance and output issue order. Edges are counted in pix_clk rising edges.
+  // input acceptance and output issue order, counted in pix_clk rising edges
   class lens_sequencer;
     lens_settings active;
     lens_settings snapshot;
