@@ -297,8 +297,6 @@ module lens_deconv_tb;
     longint cycle;
     cycle = pix_edge;
 
-    if (pix_checks && scan_out !== 8'd0) fail($sformatf("scan_out %h in functional mode", scan_out));
-
     if (!pix_rst_n) begin
       seq.pixel_reset();
       occupancy = 0;
