@@ -82,7 +82,7 @@ ci-flow: flow-check floorplan-check
 	signoff run signoff/lens_deconv.toml --early $(PLACED) --out $(BUILD)/signoff_early
 
 ci:
-	signoff run signoff/lens_deconv.toml --only lock,design,bench
+	signoff run signoff/lens_deconv.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) ci-flow
 
 clean-flow:
