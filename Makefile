@@ -87,3 +87,6 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# the project's own netlist checks
+include tests/checks.mk
