@@ -2,9 +2,11 @@
 # Slew, capacitance and then setup are repaired on the placed design at both corners, the slow one
 # binding, and the cells are legalized again. Hold waits for the clock tree. The design repair runs
 # again here because legalization stretches some long nets past the slew limit, such as the write
-# data that runs round the north macros to their write ports.
+# data that runs round the north macros to their write ports. Nets over 1 mm get repeaters: the
+# hclk chain ends in the south-east and its scan output pin is on the north edge.
 estimate_parasitics -placement
 repair_design_helper
+repair_design -max_wire_length 1000 -match_cell_footprint
 repair_timing_helper -setup
 detailed_placement
 optimize_mirroring

@@ -13,8 +13,8 @@ Floorplan
 
 The outline came out at 3237.72 x 2158.48 um (6.99 mm2), with a core of 3217.72 x 2098.48 um at
 45.09% starting utilization. The line-buffer field spans 2240 um, 69% of the core width. The
-placed design has 47,089 cells (348,135 um2, of which 4,342 are buffers and 5,219 scan flops) and
-50,385 tap cells, at 47% utilization as OpenROAD counts it. The scan chains hold 684, 684, 684,
+placed design of the last run has 46,930 cells (348,523 um2, of which 4,183 are buffers and 5,219
+scan flops) and 50,385 tap cells, at 47% utilization as OpenROAD counts it. The scan chains hold 684, 684, 684,
 684, 684, 684 and 683 pix_clk flops and 432 hclk flops.
 
 Channels beside the macros
@@ -100,10 +100,19 @@ The slew violations of the first run were write-data nets to the north row, whic
 macros to their write ports on the north edge (1.25 ns at ``din0``). Design repair now runs once
 more after legalization, before setup repair. No endpoint fails in any run.
 
+Two later changes moved the figures once more. The flow's SDC no longer repairs setup from the
+free test ports, which the sign-off modes time in shift alone, and 200 fewer buffers were placed.
+The hclk scan chain ends in the south-east while its output pin is on the north edge, and the
+1.7 mm net to the pin reached a slew of 1.04 ns, so nets over 1 mm now get repeaters in the
+placement repair (43 buffers on 42 nets). The last run has a worst setup slack of +0.321 ns on
+pix_clk, no slew, capacitance or fanout violation, and no global-route overflow over 2.73 m of
+wire.
+
 Worst paths
 -----------
 
-The paths of the last run under 1.5 ns of slack, by stage:
+The paths under 1.5 ns of slack, by stage, in the run with the capture registers moved (the last
+run differs by the port paths' buffering only):
 
 .. list-table::
    :header-rows: 1

@@ -8,3 +8,4 @@ place-2,BASIS_COUNT 3,placement,0.037,0.0,,0,,352656,47,placement.rst,soft block
 place-3,BASIS_COUNT 3,placement,0.037,0.0,,0,,352656,47,placement.rst,inclusive regions for the capture registers had no effect
 place-4,BASIS_COUNT 3,placement,0.207,0.0,,,,350889,47,placement.rst,153 of 216 capture registers moved to their read ports
 place-5,BASIS_COUNT 3,placement,0.047,0.0,,0,,348135,47,placement.rst,all 216 capture registers at their read ports with the read-data buffers taken out
+place-6,BASIS_COUNT 3,placement,0.321,0.0,,0,,348523,47,placement.rst,flow SDC without setup repair from the test ports; repeaters on nets over 1 mm; clean rebuild
