@@ -1,14 +1,21 @@
 # Usage: REPORT_ODB=3_place.odb REPORT_SDC=constraints/func.sdc TECH_CONFIG=build/tech/sky130hd/config.mk \
-#        REPORT_OUT=build/reports [REPORT_SLACK=1.0] openroad -exit scripts/report_timing.tcl
+#        REPORT_OUT=build/reports [REPORT_SLACK=1.0] [REPORT_TREE=1] openroad -exit scripts/report_timing.tcl
 # Setup at the slow corner on a placed design, with the sign-off mode's SDC and placement parasitics:
 # the worst paths, and the endpoints under REPORT_SLACK ns grouped by the register group at each end.
+# With REPORT_TREE the clocks are propagated through the built tree, and hold is reported as well.
 set config [read [set channel [open $::env(TECH_CONFIG)]]]
 close $channel
-regexp -line {^export SLOW_LIB_FILES = (.*)$} $config -> libraries
-foreach library $libraries {
-    read_liberty $library
+define_corners slow fast
+foreach corner {slow fast} {
+    regexp -line "^export [string toupper $corner]_LIB_FILES = (.*)\$" $config -> libraries
+    foreach library $libraries {
+        read_liberty -corner $corner $library
+    }
 }
 read_db $::env(REPORT_ODB)
+if {[info exists ::env(REPORT_TREE)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 source [file dirname $::env(TECH_CONFIG)]/setRC.tcl
 estimate_parasitics -placement
@@ -29,7 +36,7 @@ set limit [expr {[info exists ::env(REPORT_SLACK)] ? $::env(REPORT_SLACK) : 1.0}
 set summary [open $out/setup_summary.txt w]
 foreach clock {pix_clk hclk} {
     set ends [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 20000 \
-        -endpoint_path_count 1 -slack_max $limit -sort_by_slack]
+        -endpoint_path_count 1 -slack_max $limit -sort_by_slack -corner slow]
     set worst [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
     set failing 0
     set total 0.0
@@ -75,9 +82,16 @@ puts $summary ""
 close $summary
 
 report_checks -path_delay max -to [get_clocks pix_clk] -group_path_count 10 -endpoint_path_count 1 \
-    -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/setup_pix_clk.rpt
+    -sort_by_slack -corner slow -fields {slew cap fanout} -digits 3 > $out/setup_pix_clk.rpt
 report_checks -path_delay max -to [get_clocks hclk] -group_path_count 5 -endpoint_path_count 1 \
-    -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/setup_hclk.rpt
-report_tns > $out/tns.txt
-report_wns >> $out/tns.txt
+    -sort_by_slack -corner slow -fields {slew cap fanout} -digits 3 > $out/setup_hclk.rpt
+report_tns -max > $out/tns.txt
+report_wns -max >> $out/tns.txt
+if {[info exists ::env(REPORT_TREE)]} {
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+        -corner fast -fields {slew cap fanout} -digits 3 > $out/hold_fast.rpt
+    report_tns -min >> $out/tns.txt
+    report_wns -min >> $out/tns.txt
+    report_clock_skew > $out/clock_skew.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
