@@ -191,6 +191,32 @@ if {[catch {
         pass "halos of $halo um are free of rows and cells"
     }
 
+    # capture registers beside the read ports
+    set capture_reach 40.0
+    set captured 0
+    set far 0
+    dict for {key inst} $line {
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set flop [$load getInst]
+                if {[[$load getMTerm] getName] ne "D" || ![[$flop getMaster] isSequential]} continue
+                incr captured
+                lassign [$flop getLocation] x y
+                set gap [expr {[$inst getOrient] eq "MX" ? [$box yMin] - $y : $y - [$box yMax]}]
+                if {$gap < 0 || $gap > $capture_reach * $dbu || $x < [$box xMin] || $x > [$box xMax]} {
+                    incr far
+                }
+            }
+        }
+    }
+    if {$captured < 9 * 24 || $far > 0} {
+        fail "$captured capture registers hang directly on the read ports, $far of them beyond $capture_reach um"
+    } else {
+        pass "$captured capture registers within $capture_reach um of their read ports"
+    }
+
     # pin sides and layers
     set misplaced 0
     foreach bterm [$block getBTerms] {
