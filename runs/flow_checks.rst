@@ -1,0 +1,40 @@
+Flow and floorplan checks
+=========================
+
+``make ci-flow`` takes the design through placement and repair, then runs the flow check on both
+SDC files, the floorplan and scan conformance check, and ``signoff run --early`` on the placed
+database. On the last placement all three passed::
+
+   flow check func.sdc: 0 findings
+   flow check shift.sdc: 0 findings
+   floorplan check: 0 findings
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  placement    2 of 2 items passed
+
+Each check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - finding
+   * - func.sdc with an input delay on a port the design lacks
+     - ``get_ports pix_in_missing matches nothing``
+   * - placed database with bank 0 slice 0 turned from MX to R0
+     - ``bank 0 slice 0 is R0, not MX``
+   * - globally placed database, before legalization
+     - ``207 cells are placed on a macro``
+   * - placement before the capture registers were moved
+     - ``51 capture registers hang directly on the read ports, 1 of them beyond 40.0 um``
+   * - stand-in placement with the macro positions rounded to the nearest site
+     - ``channel west of bank 0 slice 0 is 59.8 um``
+
+The first draft of the chain-end rule flagged a chain that ended on a snapshot register, whose
+only load is a register of the other clock. That is a qualified crossing, not a synchronizer, so
+the rule now asks for a single load on the flop's own clock. The crossings check of sign-off,
+run on the placed netlist with stitched chains, passed with the project's four entries.
+
+The early run takes about 4 minutes and the flow to placement about 25, most of it the
+timing-driven global placement (15 minutes), so the CI flow exceeds its 20-minute aim.
