@@ -12,12 +12,12 @@ The design is **not signed off**. The RTL passes its bench, coverage and mutants
 |---|---|---|---|
 | pixel rate | 80 Mpixel/s, one pixel a clock | 1.0 pixel a clock at 12.5 ns (`FIGURE pixels_per_clock`) | bench run test=workload, sign-off run at commit 0ec8c5a |
 | latency | at most 3 lines + 24 clocks | 3 lines + 18 clocks (`FIGURE latency_excess_cycles`) | bench run test=workload, sign-off run at commit 0ec8c5a |
-| size | about 40,000 cells, ten SRAMs | 43,914 cells at synthesis (BASIS_COUNT 3), 47,089 placed | runs basis-3 and place-5 (runs/runs.csv) |
-| outline | 1.5:1 at 45% starting utilization | 3237.72 x 2158.48 um, 45.09% | run place-5 |
-| setup, pix_clk, ss_100C_1v60, placed | WNS no worse than -0.63 ns | +0.047 ns, no failing endpoint, ideal clocks | run place-5 |
-| setup, after the clock tree | no negative slack | -0.40 ns (pixel input and ready port paths) | clock-tree run in progress |
+| size | about 40,000 cells, ten SRAMs | 43,914 cells at synthesis (BASIS_COUNT 3), 46,930 placed | runs basis-3 and place-6 (runs/runs.csv) |
+| outline | 1.5:1 at 45% starting utilization | 3237.72 x 2158.48 um, 45.09% | run place-6 |
+| setup, pix_clk, ss_100C_1v60, placed | WNS no worse than -0.63 ns | +0.321 ns, TNS 0, ideal clocks, no global-route overflow | run place-6 |
+| setup, after the clock tree | no negative slack | -0.40 ns on the run before place-6 (pixel input and ready port paths) | clock-tree trial, not yet recorded |
 | hold, all corners | no negative slack | not measured on a routed layout yet | |
-| transition and fanout | 1.0 ns data, 0.5 ns clock, fanout 20 | 0 violations placed | run place-5 |
+| transition and fanout | 1.0 ns data, 0.5 ns clock, fanout 20 | 0 violations placed | run place-6 |
 | static IR drop | 2% a rail | not run yet | |
 | global-route WNS against extraction | within 0.3 ns | not run yet | |
 | wire delay of nets over 300 um | 90% within 10% of extraction | not run yet | |
