@@ -150,6 +150,7 @@ module lens_deconv_tb;
   int frames_done = 0;
   int frames_done_mark = 0;
   int frames_done_bus = 0;
+  longint last_pixel_edge = -1;
   int frame_errors_mark = 0;
   int ambiguities_seen = 0;
   int errors_seen = 0;
@@ -223,6 +224,7 @@ module lens_deconv_tb;
       if (item.optional) fail($sformatf("frame %0d ended early but its last pixel was sent", item.frame));
       else begin
         frames_done++;
+        last_pixel_edge = cycle;
         if (cycle - PIPELINE_EDGES - 1 <= bus_quiet_until) begin
           frames_done_mark++;
           frames_done_bus++;
@@ -1102,6 +1104,21 @@ module lens_deconv_tb;
     if (lost_items.size() == 0 || lost_items[lost_items.size() - 1].kind == KIND_END_OF_FRAME)
       fail("ready low across a frame end lost no normal pixel");
     lost_items.delete();
+
+    // a full buffer, then single ready clocks, stall the end-of-frame lines at every column
+    phase = "ready pulsed through the end-of-frame lines";
+    frame = random_image(64, 16, 0);
+    build_frame(frame, 64, 3 * (64 + 64) + 1200);
+    start = production_start(12) + 64 + 4;
+    ready_low(start, 40);
+    start += 41;
+    for (int i = 0; i < 300; i++) begin
+      ready_low(start, 1 + i % 4);
+      start += 2 + i % 4;
+    end
+    push_work();
+    wait_drained(phase);
+    check_status(phase, 0, 0, 1, 0);
   endtask
 
   // departures from the input rules, each followed by a correct frame
@@ -1258,6 +1275,66 @@ module lens_deconv_tb;
       run_frame(random_image(32, 8, 1), 64, 3 * (32 + 64), phase);
       check_status(phase, 0, 0, 1, 0);
     end
+  endtask
+
+  // a 16 x 8 frame cut by a pixel reset 'offset' edges after its beat 'anchor'
+  task automatic cut_frame(int anchor, int offset);
+    lens_frame frame = random_image(16, 8, offset % 6);
+    build_frame(frame, 64, 3 * (16 + 64));
+    push_work();
+    wait_beat(anchor + offset - 1);
+    pixel_reset_pulse();
+    wait_not_pending(phase);
+  endtask
+
+  // pixel resets in each phase of the generated columns and lines and of the interpolator fills
+  // No pixel of a cut frame may leave after the reset, and each following frame must be exact.
+  task automatic pixel_reset_sweeps();
+    lens_settings settings = make_settings(16, 8, 16, 0);
+    lens_frame frame;
+    int first_beat;
+    int last_beat;
+    int span;
+
+    phase = "pixel reset sweeps setup";
+    random_gains(settings);
+    striped_map();
+    configure(settings);
+
+    // the last pixel of an uncut frame bounds the end-of-frame sweep, which must not reach its issue
+    frame = random_image(16, 8, 1);
+    run_frame(frame, 64, 3 * (16 + 64), phase);
+    last_beat = work_line[7] + 15;
+    span = int'(last_pixel_edge - work_base - last_beat) - PIPELINE_EDGES - 1;
+    check_status(phase, 0, 0, 1, 0);
+    if (span < 3 * 16 || span > 3 * (16 + 64)) fail($sformatf("end-of-frame lines took %0d clocks", span));
+
+    // end-of-line columns of input line 4, from their issue to their transfer
+    for (int offset = 0; offset <= PIPELINE_EDGES + 5; offset++) begin
+      phase = $sformatf("pixel reset %0d edges after the last pixel of a line", offset);
+      cut_frame(work_line[4] + 15, offset);
+    end
+
+    // the fill at a frame start, and the one that starts with the first pixel of output line 1
+    for (int offset = 0; offset <= 56; offset += 2) begin
+      phase = $sformatf("pixel reset %0d edges after a frame start", offset);
+      cut_frame(0, offset);
+    end
+    first_beat = work_line[4] + 3;
+    for (int offset = 0; offset <= 40; offset += 2) begin
+      phase = $sformatf("pixel reset %0d edges into the fill for output line 2", offset);
+      cut_frame(first_beat, offset + 1);
+    end
+
+    // end-of-frame lines, up to the edge before the last pixel is issued
+    for (int offset = 1; offset < span; offset += 2) begin
+      phase = $sformatf("pixel reset %0d edges into the end-of-frame lines", offset);
+      cut_frame(last_beat, offset);
+    end
+    phase = "pixel reset sweeps";
+    check_status(phase, 0, 0, 0, 0);
+    run_frame(random_image(16, 8, 2), 64, 3 * (16 + 64), phase);
+    check_status(phase, 0, 0, 1, 0);
   endtask
 
   // pixel reset, bus reset and both, at their minimum lengths and swept across the handshakes
@@ -1539,6 +1616,8 @@ module lens_deconv_tb;
         if (result.rdata !== 32'h8080_8080) fail($sformatf("%s %0d: GAIN0 reads %h", phase, scenario, result.rdata));
         reg_check(ADDR_STATUS, 32'h0, phase);
       end
+
+    pixel_reset_sweeps();
   endtask
 
   // register file, responses and wait states
