@@ -1162,6 +1162,29 @@ module lens_deconv_tb;
     wait_drained(phase);
     check_status(phase, 0, 1, 1, 0);
 
+    // BUSY stays high from the frame until its last two pixels have left, read on every hclk cycle
+    phase = "BUSY after a frame that ends with two pixels issued";
+    begin
+      int ids[48];
+      ahb_result_t result;
+      bit fallen = 0;
+      first = random_image(32, 8, 1);
+      build_frame(first, 64, 3 * (32 + 64));
+      for (int x = 5; x < 32; x++) work[work_line[3] + x].valid = 1'b0;
+      push_work();
+      wait_beat(work_line[3] - 8);
+      foreach (ids[i]) ids[i] = ahb_push(0, ADDR_STATUS, 0);
+      foreach (ids[i]) begin
+        ahb_wait(ids[i], result);
+        if (i == 0 && !result.rdata[8]) fail("BUSY low within a frame");
+        if (fallen && result.rdata[8]) fail($sformatf("BUSY rose again at read %0d after it fell", i));
+        if (!result.rdata[8]) fallen = 1;
+      end
+      if (!fallen) fail("BUSY never fell");
+    end
+    wait_drained(phase);
+    check_status(phase, 0, 1, 0, 0);
+
     // the frame start pixel is the whole first line
     phase = "valid low right after the frame start";
     first = random_image(32, 8, 0);
