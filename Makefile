@@ -13,7 +13,8 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) BASIS_COUNT=$(BASIS_COUNT)
 
-.PHONY: all tech synth basis-counts floorplan place place-reports picture cts flow-check floorplan-check ci-flow ci clean-flow
+.PHONY: all tech synth basis-counts floorplan place place-reports picture cts route final signoff clock-slew clock-slew-fault \
+	flow-figures flow-check floorplan-check ci-flow ci clean-flow
 
 all: place
 
@@ -61,6 +62,47 @@ picture: place
 
 cts: tech
 	$(ORFS) cts
+
+route: tech
+	$(ORFS) route
+
+final: tech
+	$(ORFS) finish
+
+# sign-off of the routed block, then the project's own checks on it
+SIGNOFF_OUT := $(BUILD)/signoff/lens_deconv
+FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/lens_deconv/base
+FIGURES := $(REPORTS)/figures
+STAGE_TIMING = TECH_CONFIG=$(TECH)/sky130hd/config.mk openroad -exit -no_splash -no_init -threads 4 scripts/stage_timing.tcl
+
+signoff: final
+	status=0; \
+	signoff run signoff/lens_deconv.toml -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT) || status=1; \
+	for check in scan-sim fourstate clock-slew flow-figures; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# clock transition at every clock pin, each corner and mode, on sign-off's parasitics
+clock-slew:
+	scripts/clock_slew.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics $(REPORTS)/clock_slew
+
+# the limit lowered to 0.3 ns: the check must fail
+clock-slew-fault:
+	if scripts/clock_slew.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics $(REPORTS)/clock_slew_fault 0.3; then \
+		echo "clock-slew-fault: passed at 0.3 ns"; exit 1; fi
+	echo "clock-slew-fault: failed at 0.3 ns as expected"
+
+# global route against extraction, and setup drift from placement to detailed route
+flow-figures:
+	mkdir -p $(FIGURES)
+	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_OUT=$(FIGURES)/place.txt $(STAGE_TIMING) > $(FIGURES)/place.log
+	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_PROPAGATED=1 STAGE_OUT=$(FIGURES)/cts.txt $(STAGE_TIMING) > $(FIGURES)/cts.log
+	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_PROPAGATED=1 STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+		STAGE_OUT=$(FIGURES)/route.txt STAGE_NET_DELAYS=$(FIGURES)/route_net_delays.txt $(STAGE_TIMING) > $(FIGURES)/route.log
+	python3 scripts/flow_figures.py $(FLOW_REPORTS)/5_1_grt_figures.txt $(FLOW_REPORTS)/5_1_grt_net_delays.txt \
+		$(FIGURES)/route.txt $(FIGURES)/route_net_delays.txt placement=$(FIGURES)/place.txt \
+		post-tree=$(FIGURES)/cts.txt global-route=$(FLOW_REPORTS)/5_1_grt_figures.txt \
+		detailed-route=$(FIGURES)/route.txt > $(FIGURES)/figures.rst || status=1; \
+	cat $(FIGURES)/figures.rst; exit $${status:-0}
 
 # checks on the placed design, after global placement, legalization and placement repair
 PLACED := $(RESULTS)/3_place.odb

@@ -1,9 +1,37 @@
+# repair on global-route parasitics
+# The flow's own repair at this stage is skipped, because its legalization cannot move a repeater
+# that it placed over an SRAM (DPL-0036). The same steps run here with room for those moves.
+proc legalize_routed {} {
+    global_route -start_incremental
+    detailed_placement -max_displacement {2000 400}
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+    estimate_parasitics -global_routing
+}
+estimate_parasitics -global_routing
+repair_design_helper
+legalize_routed
+
+# Setup repair works on the worst fifth of the failing endpoints. With all of them it took 11
+# minutes on port paths that it could not mend.
+set ::env(TNS_END_PERCENT) 20
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_BUFFER_CELLS)
+legalize_routed
+
 # antennas
 # The SRAM views carry gate area on their inputs, so nets into them are judged as well. Diodes are
 # placed with a 30% margin on the ratio to leave room for the detailed router's detours.
-repair_antennas -iterations 5 -ratio_margin 30
+# Diodes for the SRAM pins can land where no site is near enough for the repair's own legalizer
+# (DPL-0036), so they are legalized here with more room when that happens.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
+    utl::warn FLW 960 "antenna repair stopped: $message"
+    legalize_routed
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+global_connect
 
 # timing at global route, in the sign-off mode
 # The flow times scan_en and test_mode free. The functional case analysis is applied for these
