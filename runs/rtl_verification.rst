@@ -35,4 +35,6 @@ RTL verification at commit 0ec8c5a
 
 The twelve runs take about 9 s of simulation together. The branch left uncovered is the ``test_mode`` bypass of ``reset_sync``, which every run holds at 0. The bench also passed on the synthesized netlist from three random starts and all ones (48 of 48 runs), as a gate-level run outside the sign-off check.
 
-Four mutants survived, each a lost reset: ``u_coef_interp.row_fraction_q``, ``u_window.win_line_first``, ``u_frame_control.generated_valid`` and ``u_ahb_regs.active_enable``. An earlier draw also left ``u_hresetn_pix.stage1_q`` stuck at 1 and a stuck ``active_enable`` term of the frame-error deferral. Both were answered by new bench cases (status events around a bus reset, errors in the cycle after a frame start) and were caught in this run. The four that remain are being answered by further tests.
+Four mutants survived, each a lost reset: ``u_coef_interp.row_fraction_q``, ``u_window.win_line_first``, ``u_frame_control.generated_valid`` and ``u_ahb_regs.active_enable``. An earlier draw also left ``u_hresetn_pix.stage1_q`` stuck at 1 and a stuck ``active_enable`` term of the frame-error deferral. Both were answered by new bench cases (status events around a bus reset, errors in the cycle after a frame start) and were caught in this run.
+
+The bench then gained single ready clocks through the end-of-frame lines, about 130 pixel resets swept over the end-of-line columns, the interpolator fills and the end-of-frame lines, and a BUSY read in every ``hclk`` cycle across a cut frame. These killed two survivors of other draws (seed 2: a lost bit of the waiting end-of-line count; seed 3: ``in_flight[1]`` stuck in BUSY), but none of the four above. Reading the RTL gives the reason for each: ``generated_valid`` and ``win_line_first`` take a value of 0 from reset inputs at the first clock in reset and are used only behind reset flags; ``active_enable`` keeps loading the snapshot through reset and takes the same value at ``e3``; ``row_fraction_q`` is set again by every fill that can follow a reset. These are arguments from the RTL, not proofs, and the sign-off check's bounded proof does not settle them, so they stay as survivors. Seed 4 passes at exactly the bars (26 of 30 and 16 of 20), so one more survivor on that draw would fail it.
