@@ -4,7 +4,7 @@
 
 ![placement](runs/placement.png)
 
-The design is **not signed off**. The RTL passes its bench, coverage and mutants, and the placed design meets its clock at the slow corner with ideal clocks. The clock trees, routing, GDS and the full sign-off run are in progress (see Status).
+The design is **not signed off**. The RTL passes its bench, coverage and mutants, and the placed design meets its clock at the slow corner with ideal clocks. The clock trees and global route are built, with the ready port path 0.38 ns short; detailed routing, GDS and the full sign-off run are the next work (see Status).
 
 ## Targets and results
 
@@ -15,8 +15,9 @@ The design is **not signed off**. The RTL passes its bench, coverage and mutants
 | size | about 40,000 cells, ten SRAMs | 43,914 cells at synthesis (BASIS_COUNT 3), 46,930 placed | runs basis-3 and place-6 (runs/runs.csv) |
 | outline | 1.5:1 at 45% starting utilization | 3237.72 x 2158.48 um, 45.09% | run place-6 |
 | setup, pix_clk, ss_100C_1v60, placed | WNS no worse than -0.63 ns | +0.321 ns, TNS 0, ideal clocks, no global-route overflow | run place-6 |
-| setup, after the clock tree | no negative slack | -0.40 ns on the run before place-6 (pixel input and ready port paths) | clock-tree trial, not yet recorded |
-| hold, all corners | no negative slack | not measured on a routed layout yet | |
+| setup, after the clock tree and at global route | no negative slack | -0.182 ns after the tree, -0.376 ns at global route (pix_out_ready to the elastic buffer's gates); hold +0.028 ns | trees and global route on place-5 (runs/route.rst) |
+| global-route overflow | none | 11 (north row pin edge, left to the detailed router) | runs/route.rst |
+| hold, all corners, routed | no negative slack | not measured on a routed layout yet | |
 | transition and fanout | 1.0 ns data, 0.5 ns clock, fanout 20 | 0 violations placed | run place-6 |
 | static IR drop | 2% a rail | not run yet | |
 | global-route WNS against extraction | within 0.3 ns | not run yet | |
@@ -70,7 +71,8 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 
 Open work: clock trees, routing and GDS, the full sign-off run in both modes, the correlation and guard-band records, and the RTL freeze. Known weaknesses:
 
-- The pixel input decodes its flags through up to 18 cells before the first register, and the ready input steers the elastic buffer through 7 to 9 cells. Both use their port budgets almost fully and fail by up to 0.40 ns once the clock tree is built.
+- The pixel input decodes its flags through up to 22 cells before the first register, where the plan puts the first flop at the west edge, and the ready input steers the elastic buffer through 7 to 9 cells. Both use their port budgets almost fully. After the tree the ready path fails by 0.18 ns, and by 0.38 ns at global route, because the buffer's clock gates are clocked about 1 ns before the mean arrival that the budget counts from.
+- The clock tree's worst transition is 0.522 ns at ss on 35 of 7,671 clock pins (placement estimate), and one clock net drives 25 loads.
 - After a frame with illegal settings the next frame is also undefined (the plan says so); the bench checks recovery on the frame after.
 - `scan_out` is not defined in functional use; the four-state check covers the other control outputs.
 - The bench checks end-of-frame lines for order, data and gaps, not to the cycle, and leaves a few collisions untested (a STATUS clear meeting an event in the same cycle, COMMIT inside the four-cycle window, FRAME_COUNT wrap).
