@@ -75,4 +75,5 @@ Open work: clock trees, routing and GDS, the full sign-off run in both modes, th
 - The clock tree's worst transition is 0.522 ns at ss on 35 of 7,671 clock pins (placement estimate), and one clock net drives 25 loads.
 - After a frame with illegal settings the next frame is also undefined (the plan says so); the bench checks recovery on the frame after.
 - `scan_out` is not defined in functional use; the four-state check covers the other control outputs.
+- The carry-save compression is written out in three modules (basis_conv, weighted_sum, limiter); one shared module is due with the RTL freeze.
 - The bench checks end-of-frame lines for order, data and gaps, not to the cycle, and leaves a few collisions untested (a STATUS clear meeting an event in the same cycle, COMMIT inside the four-cycle window, FRAME_COUNT wrap).
