@@ -169,3 +169,24 @@ Detailed routing, fill, the final database and GDS, and the sign-off run were st
 global-route database after this record was written (build/route, logs drt.log, final.log,
 gds.log and signoff.log). No figure here rests on extracted parasitics, and the correlation of
 global-route timing with extraction is still open.
+
+Detailed routing, first pass
+----------------------------
+
+The first pass of the detailed router on this global-route database (8 threads, 11:51 min) ended
+with 43,930 violations, nearly all on met1::
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing          0     60      0      4      0      1      0      0      0
+   Metal Spacing        0      0   8741      0   1213      0    170      0     12
+   Short                0      9  27006     16   1878      2    201      1      2
+   Total wire length on LAYER met1 = 1189862 um.
+   Total wire length on LAYER met2 = 774191 um.
+   Total wire length on LAYER met3 = 345201 um.
+   Total wire length on LAYER met4 = 33655 um.
+
+Half the wire is on met1 and almost none on met4, although global routing used met1 at 16% and
+met4 at 1%. The router was still in its first optimization pass when this record was closed, so
+the pass count, the final violations, the GDS and the sign-off run are not recorded. The wire split
+points at the layer assignment (met4 straps and the reserve on met3 and met4) rather than at the
+density, and is the first thing to read on the next routing run.
