@@ -69,7 +69,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 
 ## Status
 
-Open work: clock trees, routing and GDS, the full sign-off run in both modes, the correlation and guard-band records, and the RTL freeze. Known weaknesses:
+Open work: detailed routing and GDS, the full sign-off run in both modes, the correlation and guard-band records, and the RTL freeze. The first detailed-route pass left 43,930 violations, nearly all met1 shorts, with met4 almost unused (runs/route.rst). Known weaknesses:
 
 - The pixel input decodes its flags through up to 22 cells before the first register, where the plan puts the first flop at the west edge, and the ready input steers the elastic buffer through 7 to 9 cells. Both use their port budgets almost fully. After the tree the ready path fails by 0.18 ns, and by 0.38 ns at global route, because the buffer's clock gates are clocked about 1 ns before the mean arrival that the budget counts from.
 - The clock tree's worst transition is 0.522 ns at ss on 35 of 7,671 clock pins (placement estimate), and one clock net drives 25 loads.
