@@ -28,9 +28,9 @@ export FLOW_SCAN_FREE = 1
 export CORNERS = slow fast
 
 # floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
-export CORE_UTILIZATION_TARGET = 45
-export DIE_ASPECT_RATIO = 1.5
+# outline fixed at RTL freeze, derived from the frozen netlist in the plan
+export DIE_AREA = 0 0 3238.26 2158.84
+export CORE_AREA = 10 30 3228.26 2128.84
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -49,8 +49,14 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # Repeaters that repair puts on long nets over an SRAM can be 1 mm from the nearest free site.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+# setup guard band of each stage's repair, derived in the margin record
+export SETUP_MARGIN_PLACE = 0.15
+export SETUP_MARGIN_CTS = 0.05
+export SETUP_MARGIN_GRT = 0.0
+export SETUP_MARGIN_DRT = 0.05
 
 # clock tree
 # One tree for each clock, with every clock gate and macro clock pin as a sink of it, so the tree
@@ -70,7 +76,6 @@ export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # detailed route
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post_drt.tcl
 export SKIP_REPORT_METRICS = 1

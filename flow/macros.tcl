@@ -62,9 +62,12 @@ set master [[dict get $line_macros 0,0] getMaster]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 
-set north_bottom [expr {floor(($core_uy - $height + $top_offset) / $top_pitch) * $top_pitch - $top_offset}]
+# The north and south rows stand off the core edge by a strip of rows, where the drivers of their
+# write-port pins are placed.
+set write_strip 34.5
+set north_bottom [expr {floor(($core_uy - $write_strip - $height + $top_offset) / $top_pitch) * $top_pitch - $top_offset}]
 set north_top [expr {$north_bottom + $height}]
-set south_top [grid_top [expr {$core_ly + $height}] $top_pitch $top_offset ceil]
+set south_top [grid_top [expr {$core_ly + $write_strip + $height}] $top_pitch $top_offset ceil]
 set middle_top [grid_top [expr {($north_top - $height + $south_top) / 2 + $height / 2}] $top_pitch $top_offset floor]
 set row_bottom [dict create \
     0 [expr {$north_top - $height}] \
@@ -110,6 +113,23 @@ for {set slice 0} {$slice < 3} {incr slice} {
         set blockage [odb::dbBlockage_create $block $west_edge [$box yMin] [$box xMin] [$box yMax]]
         $blockage setSoft
         set west_edge [$box xMax]
+    }
+}
+
+# pin edges
+# A band round every macro is kept free in global placement, so the drivers at its input pins and
+# their diodes find sites at the pins. Legalization may still use it.
+set band [expr {round(16.0 * $dbu)}]
+foreach inst [concat [dict values $line_macros] $coef_macros] {
+    set box [$inst getBBox]
+    foreach {lx ly ux uy} [list \
+        [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] [$box xMin] [expr {[$box yMax] + $band}] \
+        [$box xMax] [expr {[$box yMin] - $band}] [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}] \
+        [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin] \
+        [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]] {
+        set blockage [odb::dbBlockage_create $block [expr {max($lx, [$core xMin])}] [expr {max($ly, [$core yMin])}] \
+            [expr {min($ux, [$core xMax])}] [expr {min($uy, [$core yMax])}]]
+        $blockage setSoft
     }
 }
 

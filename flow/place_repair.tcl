@@ -7,6 +7,7 @@
 estimate_parasitics -placement
 repair_design_helper
 repair_design -max_wire_length 1000 -match_cell_footprint
+set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_PLACE)
 repair_timing_helper -setup
 detailed_placement
 optimize_mirroring

@@ -1,21 +1,11 @@
-# antennas after detailed routing
-# The stock repair legalizes its diodes within its default reach, and diodes for SRAM pins in the
-# middle of a macro's long edge have no free site that near (DPL-0036). The same repair runs here,
-# with room for those moves, and the router mends the nets it touched. A failure here leaves the
-# routed database to be written, and sign-off's antenna check then shows what remains.
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1 -drc_report_iter_step 5]
-set repair_rounds $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
-if {[catch {
-    for {set round 1} {$round <= $repair_rounds} {incr round} {
-        if {![check_antennas]} break
-        if {[catch {repair_antennas} message]} {
-            utl::warn FLW 961 "antenna repair stopped: $message"
-        }
-        detailed_placement -max_displacement {2000 400}
-        utl::info FLW 962 "Placement violations [check_placement -verbose]."
-        detailed_route {*}$drt_args
-    }
-} message]} {
-    utl::warn FLW 963 "antenna repair after routing failed: $message"
+# antennas and open pins after detailed routing
+# No antenna repair runs here. Diodes added to a routed net were left unrouted by the next detailed
+# route (64 open nets on route-8), so what remains goes to the repair on the routed database, which
+# routes every net whose pins changed.
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+source $::env(PROJECT_DIR)/scripts/open_pins.tcl
+set open [open_pins [ord::get_db_block]]
+utl::info FLW 964 "[llength [lsort -unique [lmap pin $open {lindex $pin 0}]]] nets with [llength $open] pins that their routing does not reach"
+foreach pin [lrange $open 0 19] {
+    puts "open $pin"
 }

@@ -14,6 +14,7 @@ legalize_routed
 # Setup repair works on the worst fifth of the failing endpoints. With all of them it took 11
 # minutes on port paths that it could not mend.
 set ::env(TNS_END_PERCENT) 20
+set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_GRT)
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing_helper -hold

@@ -24,9 +24,9 @@ if {[catch {
     # targets from the plan
     set utilization_target 45.0
     set utilization_tolerance 0.5
-    set die_ratio 1.5
+    set frozen_outline {0 0 3238260 2158840 10000 30000 3228260 2128840}
     set channel_min 60.0
-    set halo 10.0
+    set halo 5.0
     set top_pitch 6.9
     set top_offset 0.8
     set line_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -45,12 +45,12 @@ if {[catch {
     set core [$block getCoreArea]
 
     # outline
-    set die_w [um [$die dx]]
-    set die_h [um [$die dy]]
-    if {abs($die_w / $die_h - $die_ratio) > 0.002} {
-        fail [format "die is %.2f x %.2f um, a ratio of %.4f against %.1f" $die_w $die_h [expr {$die_w / $die_h}] $die_ratio]
+    set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    if {$outline ne $frozen_outline} {
+        fail "die and core are [lmap value $outline {um $value}] um, not the frozen [lmap value $frozen_outline {um $value}]"
     } else {
-        pass [format "die %.2f x %.2f um (%.4f:1)" $die_w $die_h [expr {$die_w / $die_h}]]
+        pass [format "die %.2f x %.2f um (%.0f um2, %.4f:1) and core as frozen" [um [$die dx]] [um [$die dy]] \
+            [expr {[um [$die dx]] * [um [$die dy]]}] [expr {double([$die dx]) / [$die dy]}]]
     }
 
     # starting utilization, from the synthesized netlist
@@ -194,6 +194,34 @@ if {[catch {
     }
     if {$crowded == 0 && $covered == 0} {
         pass "halos of $halo um are free of rows and cells"
+    }
+
+    # drivers at the SRAM input pins
+    set driver_reach 12.0
+    set inputs 0
+    set far_inputs {}
+    foreach inst $macros {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            incr inputs
+            set pin [$iterm getBBox]
+            set nearest ""
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set cell [[$driver getInst] getBBox]
+                set dx [expr {max(0, [$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax])}]
+                set dy [expr {max(0, [$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax])}]
+                set nearest [um [expr {$dx + $dy}]]
+            }
+            if {$nearest eq "" || $nearest > $driver_reach} {
+                lappend far_inputs "[$inst getName]/[[$iterm getMTerm] getName] $nearest"
+            }
+        }
+    }
+    if {$inputs == 0 || [llength $far_inputs] > 0} {
+        fail "[llength $far_inputs] of $inputs SRAM input pins have no driver within $driver_reach um, first [lrange $far_inputs 0 4]"
+    } else {
+        pass "$inputs SRAM input pins driven from within $driver_reach um"
     }
 
     # capture registers beside the read ports

@@ -90,3 +90,9 @@ min = 80.0
 [[goal]]
 figure = "bench_latency_excess_cycles"
 max = 24
+
+# outline fixed at RTL freeze: 3238.26 x 2158.84 um, 1.5:1, 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6990000
+max = 6991800

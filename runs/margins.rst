@@ -1,0 +1,62 @@
+Setup guard bands by stage
+==========================
+
+Each stage repairs setup to a margin above zero, its guard band, so that the slack it leaves
+covers what the next stages lose. A band is taken as the largest loss of setup slack seen from that
+stage to the extracted, routed design on the runs so far, rounded up to 0.05 ns. The bands are set
+as SETUP_MARGIN_PLACE, SETUP_MARGIN_CTS, SETUP_MARGIN_GRT and SETUP_MARGIN_DRT in flow/config.mk and
+applied by the stage's own repair (flow/place_repair.tcl, flow/cts_post.tcl, flow/route_post_grt.tcl
+and flow/eco.tcl). They were committed before the final run and are not changed after it.
+
+Drift of the runs that set them
+-------------------------------
+
+Worst setup slack in func at ss_100C_1v60 after each stage's repair, from runs/runs.csv and the
+drift table of runs/flow_figures.rst. Placement is timed with ideal clocks, the later stages with
+the built tree. Global route is timed on the global router's parasitics, detailed route on
+sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement (ns)
+     - post-tree (ns)
+     - global route (ns)
+     - detailed route (ns)
+   * - place-7, cts-7, grt-7
+     - +0.194
+     - +0.040
+     - -2.57
+     - not routed
+   * - place-8, cts-8, grt-8, route-8
+     - +0.005
+     - +0.217
+     - -0.305
+     - +0.275
+
+Run grt-7 is left out of the global-route band. Its nets were detoured 2 mm round the east bank by
+a floorplan fault that was mended in place-8 (runs/route.rst), so its loss says nothing of the
+estimate.
+
+Bands
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - band (ns)
+     - reason
+   * - placement
+     - 0.15
+     - the clock tree cost place-7 0.154 ns (place-8 gained 0.21 ns)
+   * - post-tree
+     - 0.05
+     - from the tree to the extracted design run 8 gained 0.058 ns; the band covers a loss of that size
+   * - global route
+     - 0.00
+     - the global router's estimate was 0.58 ns pessimistic on run 8 (and 0.29 ns against eco-8's extraction), but that was with the set-up's RC before it was fitted to this block, which narrows the gap by an amount not yet measured, so the stage repairs to zero and not below
+   * - detailed route
+     - 0.05
+     - the repair on the routed database times the kit's extraction as sign-off does; the band covers the difference between the two tools' delay calculation
