@@ -44,6 +44,8 @@ routed length on each layer and its via count:
 The resistance matches the RESOVER column within 3%, so that is the column the set-up reads. The
 fitted vias were 9.3, 4.7, 3.5 and 0.47 ohm for mcon to via3, close to the stock values that the
 set-up keeps. The capacitance of that densely routed block lies 12 to 32% above the set-up's on
-met1, met2 and met4, since its wires have closer neighbours than one free track. This block is
-sparse, so the set-up keeps the one-track figure. The fit to this block's own extraction, which
-the correlation target asks for, is still to be done once it is routed.
+met1, met2 and met4, since its wires have closer neighbours than one free track. The set-up keeps the
+one-track figure. The same fit on this block's own extraction (run route-8) lies within 0.2% of the
+set-up's resistance and 3% of its capacitance at the slow corner, and 16 to 30% above its
+capacitance at the fast corner. The record Wire RC correlation on route-8 gives the flow figures with
+either set of values, and the reason the set-up kept its own.

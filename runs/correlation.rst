@@ -1,0 +1,228 @@
+Wire RC correlation on route-8
+==============================
+
+The global-route estimate of run route-8 was compared with sign-off's extraction of the same run.
+Both come from one netlist, because route-8 has no repair on the routed database. The estimate
+reads 5_1_grt.odb and the extraction is OpenRCX on 6_final.odb with the calibre rules (max at
+ss_100C_1v60, min at ff_n40C_1v95). Nets are matched by name. Timing is setup at ss_100C_1v60 in the
+func mode of the sign-off SDC.
+
+Method
+------
+
+scripts/fit_wire_rc.tcl writes the routed length of every signal net on each layer and its via count
+on each cut layer. scripts/fit_wire_rc.py fits each net's total SPEF resistance to those lengths and
+via counts by least squares, and its total capacitance to the lengths alone, at each corner of the
+set-up. The fit took 41,873 signal nets with wires. Clock nets were fitted apart for comparison only.
+The result is runs/wire_rc_fit.csv::
+
+   FIT_ODB=6_final.odb FIT_OUT=lengths.txt openroad -exit -no_splash -no_init scripts/fit_wire_rc.tcl
+   python3 scripts/fit_wire_rc.py lengths.txt route-8 slow=ss_100C_1v60.spef fast=ff_n40C_1v95.spef \
+       > runs/wire_rc_fit.csv
+
+For the flow figures, the timing lines of flow/route_post_grt.tcl were run again on 5_1_grt.odb in
+an ORFS ``run`` session with both corners, once with the set-up generated from the committed
+scripts/tech_setup.tcl and once with a copy of that script that takes the fitted values for met1 to
+met4 and the four vias. The copy kept the rule that the slow corner never goes below the stock
+platform's estimate and the fast corner never above it, so the fast corner kept the stock resistance
+of met1, met2 and the vias. The extracted side is
+scripts/stage_timing.tcl on 6_final.odb with the ss_100C_1v60 SPEF, as ``make flow-figures`` runs
+it. The estimate with the committed set-up reproduces the recorded global-route figures of grt-8
+(setup WNS -0.305 ns, hold WNS 0.036 ns).
+
+Fit
+---
+
+Wire resistance is in ohm/um, capacitance in fF/um and via resistance in ohm a cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - layer
+     - set-up R
+     - fitted R
+     - set-up C
+     - fitted C
+   * - slow
+     - met1
+     - 1.665
+     - 1.665
+     - 0.172
+     - 0.173
+   * - slow
+     - met2
+     - 1.665
+     - 1.666
+     - 0.136
+     - 0.140
+   * - slow
+     - met3
+     - 0.232
+     - 0.231
+     - 0.215
+     - 0.212
+   * - slow
+     - met4
+     - 0.232
+     - 0.230
+     - 0.148
+     - 0.151
+   * - fast
+     - met1
+     - 0.893
+     - 0.937
+     - 0.116
+     - 0.151
+   * - fast
+     - met2
+     - 0.893
+     - 0.937
+     - 0.095
+     - 0.114
+   * - fast
+     - met3
+     - 0.127
+     - 0.127
+     - 0.127
+     - 0.181
+   * - fast
+     - met4
+     - 0.127
+     - 0.126
+     - 0.106
+     - 0.134
+
+.. list-table::
+   :header-rows: 1
+
+   * - via
+     - set-up
+     - fitted, slow
+     - fitted, fast
+     - sign-off's cut value
+   * - mcon
+     - 9.25
+     - 9.49
+     - 9.41
+     - 9.3
+   * - via
+     - 4.50
+     - 4.83
+     - 4.69
+     - 4.5
+   * - via2
+     - 3.37
+     - 3.59
+     - 3.51
+     - 3.41
+   * - via3
+     - 0.38
+     - 3.45
+     - 3.43
+     - 3.41
+
+The median error of the fit is 0.7% on a net's resistance and 15% on its capacitance at the slow
+corner. No signal net of route-8 is routed on li1 or met5, so those layers and via4 have no fitted
+value. At the slow corner the set-up lies within 0.2% of the fit in resistance and within 3% in
+capacitance on every layer. The via3 value is the stock platform's and lies a factor of nine low, but
+a net over 300 um has 0.8 such vias on average. At the fast corner the set-up's capacitance is 16 to
+30% below the fit.
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (route-8)
+     - committed set-up
+     - fitted set-up
+     - target
+   * - global-route setup WNS (ns)
+     - -0.305
+     - -0.339
+     - 
+   * - extracted setup WNS (ns)
+     - 0.581
+     - 0.581
+     - 
+   * - gap (ns)
+     - 0.886
+     - 0.920
+     - 0.3 at most
+   * - global-route hold WNS, both corners (ns)
+     - 0.036
+     - 0.003
+     - 
+   * - nets over 300 um with wire delay within 10%
+     - 367 of 1,378 (26.6%)
+     - 389 of 1,378 (28.2%)
+     - 90%
+   * - median of estimated over extracted wire delay
+     - 0.878
+     - 0.895
+     - 
+
+Neither figure holds on route-8 with either set-up. The fit gains 22 nets on the wire-delay figure
+and widens the WNS gap by 34 ps. The setup WNS of a session with the slow corner alone moves the same
+way (-0.105 to -0.138 ns). The set-up was therefore left as it is, and the fit is kept as a record.
+Sign-off itself gives route-8 +0.275 ns, and that difference from scripts/stage_timing.tcl was not
+traced. The WNS figure of eco-8
+(within 0.291 ns) compared the estimate of grt-8 with the repaired database of eco-8, whose setup is
+0.6 ns worse than route-8's.
+
+Cause of the wire-delay miss
+----------------------------
+
+The layer RC is not the cause, as the fit shows. The global route also assigns the same layers as
+the detailed route. Over the 1,378 nets, met1 to met4 carry 45.8, 25.7, 21.6 and 6.9% of the
+global-route length and 47.0, 24.6, 21.5 and 6.9% of the routed length. The global-route length is
+6% longer at the median. A net's estimated resistance is 4% above extraction at the median (1.02 to
+1.17 at the 10th and 90th percentiles) and its capacitance 3% above (0.86 to 1.34).
+
+Two effects of the extraction, which no layer value can follow, cause the spread.
+
+- Coupling depends on each net's neighbours. Even the routed lengths times the fitted capacitance
+  put only 43% of these nets within 10% of their extracted capacitance (0.84 to 1.32).
+- OpenRCX keeps a straight wire as one resistor and puts each coupling capacitance at one of its two
+  ends. Net _01342_ has a 531 ohm resistor on met1 with 20.9 fF of ground capacitance at each end,
+  but 0.8 fF of coupling at the driver end and 24.6 fF at the load end. Its extracted wire delay is
+  28.8 ps against 19.5 ps estimated. The estimate splits every segment evenly.
+
+With each estimated delay scaled by its net's extracted over estimated resistance and capacitance,
+the estimate is still 21% low at the median (0.65 to 0.92), so the position of the capacitance
+along the net outweighs the totals. Scaling every estimate by one factor reaches at best 33.2% of
+nets within 10% (a factor of 1.145).
+
+The way the figure is computed is not the cause. Both sides are timed at ss_100C_1v60, and the
+timer's wire delays follow the Elmore delays of the two RC networks (estimated over extracted 0.62,
+0.88 and 1.23 at the 10th, 50th and 90th percentiles, against 0.59, 0.84 and 1.24 for Elmore alone).
+The eco-8 figure (332 of 1,363, 24.4%) matched grt-8's estimates against a database that the
+routed repair had changed. On route-8 the same netlist gives 26.6%.
+
+Cause of the WNS gap
+--------------------
+
+The worst endpoint is u_frame_control.in_flight[3]_reg/D on the pix_in_valid input path in every
+analysis. In sessions with the slow corner alone (gap 0.686 ns with the committed set-up), the
+estimate puts its arrival 1.17 ns later and its required time 0.48 ns later than extraction does.
+Clock latency rises on both sides (0.60 ns at the register that the input delay counts from, 0.49 ns
+at the capture register) and leaves 0.11 ns. The data path accounts for 0.57 ns, and 0.29 ns of that
+is the nand2_4 behind the 3 mm input net net2966 (497 fF estimated, 397 fF extracted). The flow's
+session with both corners puts the arrival a further 0.20 ns later, which was not traced.
+
+The clock latency is high because the clock trunks on met3 and met4 have few neighbours, so their
+extracted capacitance is about half the estimate (clknet_4_1_0_pix_clk has 695 um of met3 at 72.2 fF
+extracted and 154.5 fF estimated). Clock nets alone fit to 0.172 fF/um on met3 and 0.140 on met4,
+against 0.212 and 0.151 for signal nets. The estimate has one capacitance for each layer, for clock
+and signal nets alike.
+
+Not checked
+-----------
+
+- No flow stage was run with the fitted set-up, so its effect on repair and on the clock tree is
+  not known.
+- The typical corner was not fitted, and the figures were measured at ss_100C_1v60 only.
+- eco-8 was not fitted or measured.
+- Nets with vias and no wire (about 6,000) and the 1,923 clock nets are not in the fit.
