@@ -168,9 +168,8 @@ Neither figure holds on route-8 with either set-up. The fit gains 22 nets on the
 and widens the WNS gap by 34 ps. The setup WNS of a session with the slow corner alone moves the same
 way (-0.105 to -0.138 ns). The set-up was therefore left as it is, and the fit is kept as a record.
 Sign-off itself gives route-8 +0.275 ns, and that difference from scripts/stage_timing.tcl was not
-traced. The WNS figure of eco-8
-(within 0.291 ns) compared the estimate of grt-8 with the repaired database of eco-8, whose setup is
-0.6 ns worse than route-8's.
+traced. The WNS figure of eco-8 (within 0.291 ns) compared the estimate of grt-8 with the repaired
+database of eco-8, whose setup is 0.6 ns worse than route-8's.
 
 Cause of the wire-delay miss
 ----------------------------
@@ -212,7 +211,7 @@ at the capture register) and leaves 0.11 ns. The data path accounts for 0.57 ns,
 is the nand2_4 behind the 3 mm input net net2966 (497 fF estimated, 397 fF extracted). The flow's
 session with both corners puts the arrival a further 0.20 ns later, which was not traced.
 
-The clock latency is high because the clock trunks on met3 and met4 have few neighbours, so their
+The estimated clock latency is high because the clock trunks on met3 and met4 have few neighbours, so their
 extracted capacitance is about half the estimate (clknet_4_1_0_pix_clk has 695 um of met3 at 72.2 fF
 extracted and 154.5 fF estimated). Clock nets alone fit to 0.172 fF/um on met3 and 0.140 on met4,
 against 0.212 and 0.151 for signal nets. The estimate has one capacitance for each layer, for clock
