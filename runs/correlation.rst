@@ -14,11 +14,11 @@ scripts/fit_wire_rc.tcl writes the routed length of every signal net on each lay
 on each cut layer. scripts/fit_wire_rc.py fits each net's total SPEF resistance to those lengths and
 via counts by least squares, and its total capacitance to the lengths alone, at each corner of the
 set-up. The fit took 41,873 signal nets with wires. Clock nets were fitted apart for comparison only.
-The result is runs/wire_rc_fit.csv::
+The result is flow/wire_rc_fit.csv::
 
    FIT_ODB=6_final.odb FIT_OUT=lengths.txt openroad -exit -no_splash -no_init scripts/fit_wire_rc.tcl
    python3 scripts/fit_wire_rc.py lengths.txt route-8 slow=ss_100C_1v60.spef fast=ff_n40C_1v95.spef \
-       > runs/wire_rc_fit.csv
+       > flow/wire_rc_fit.csv
 
 For the flow figures, the timing lines of flow/route_post_grt.tcl were run again on 5_1_grt.odb in
 an ORFS ``run`` session with both corners, once with the set-up generated from the committed
@@ -166,7 +166,10 @@ Flow figures
 
 Neither figure holds on route-8 with either set-up. The fit gains 22 nets on the wire-delay figure
 and widens the WNS gap by 34 ps. The setup WNS of a session with the slow corner alone moves the same
-way (-0.105 to -0.138 ns). The set-up was therefore left as it is, and the fit is kept as a record.
+way (-0.105 to -0.138 ns). The set-up takes the fit all the same (scripts/tech_setup.tcl reads flow/wire_rc_fit.csv from
+commit after 5e757b5 on), because its fast-corner capacitance was 16 to 30% below this block's
+extraction, which hold repair relies on, and the slow corner barely moves. The first run with it is
+the final run of this issue, and its figures are recorded there.
 Sign-off itself gives route-8 +0.275 ns, and that difference from scripts/stage_timing.tcl was not
 traced. The WNS figure of eco-8 (within 0.291 ns) compared the estimate of grt-8 with the repaired
 database of eco-8, whose setup is 0.6 ns worse than route-8's.

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Fit wire RC to a routed block's extraction.
 
-Usage: fit_wire_rc.py LENGTHS RUN CORNER=SPEF... > runs/wire_rc_fit.csv
+Usage: fit_wire_rc.py LENGTHS RUN CORNER=SPEF... > flow/wire_rc_fit.csv
 
 LENGTHS comes from scripts/fit_wire_rc.tcl on the routed database of RUN. Each CORNER (slow, fast) takes
 the SPEF extracted from that database at that corner. For every net, the SPEF's total resistance is
