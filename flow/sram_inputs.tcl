@@ -4,7 +4,7 @@
 # macro's edge (DPL-0036 stops the whole repair). Every input pin gets a buffer of its own just
 # outside the halo and facing the pin, so the wire into the pin is a few microns and the long wire
 # ends on the buffer's input, where diodes can be placed. A pin tied by its own tie cell gets that
-# cell moved there instead. The new cells and nets are kept from repair, which would otherwise take
+# cell moved there instead. The nets into the pins are kept from repair, which would otherwise take
 # the buffers out again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
         if {$driver_master ne "NULL" && [$driver_master getName] eq "sky130_fd_sc_hd__conb_1"
             && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
             set cell [[lindex $drivers 0] getInst]
+            set_dont_touch [get_nets [$net getName]]
             incr tied
         } else {
             set name sram_in_$buffered
@@ -62,7 +63,6 @@ foreach inst [$block getInsts] {
         }
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
-        set_dont_touch [get_cells [$cell getName]]
     }
 }
 if {$buffered + $tied == 0} {
