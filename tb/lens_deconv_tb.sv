@@ -112,6 +112,21 @@ module lens_deconv_tb;
 
   always @(posedge pix_clk) pix_edge <= pix_edge + 1;
 
+  // hclk edges, with the pix_clk edge count seen at each
+  longint hclk_edge = 0;
+  longint pix_edge_at_hclk = 0;
+
+  always @(posedge hclk) begin
+    hclk_edge <= hclk_edge + 1;
+    pix_edge_at_hclk <= pix_edge;
+  end
+
+  // the hclk edge after which irq was first seen high
+  bit irq_watch = 0;
+  longint irq_rise = -1;
+
+  always @(posedge hclk) if (irq_watch && irq_rise < 0 && irq === 1'b1) irq_rise = hclk_edge;
+
   // reference model state
   lens_map coef = new();
   lens_sequencer seq = new(coef);
@@ -159,6 +174,8 @@ module lens_deconv_tb;
   longint last_ready_low = -1000;
   int line_period = 0;
   bit free_output = 0;
+  bit capture_on = 0;
+  logic [13:0] captured[$];
 
   // per output line statistics
   int line_frame = -1;
@@ -334,6 +351,7 @@ module lens_deconv_tb;
     pix_out_ready <= beat.ready;
     if (!beat.ready) last_ready_low = cycle + 1;
     transfer_next = pix_rst_n && pix_out_valid === 1'b1 && beat.ready;
+    if (capture_on && transfer_next) captured.push_back({pix_out_data, pix_out_frame_start, pix_out_line_start});
     held = pix_rst_n && pix_out_valid === 1'b1 && !beat.ready;
     held_value = {pix_out_data, pix_out_frame_start, pix_out_line_start};
 
@@ -379,6 +397,9 @@ module lens_deconv_tb;
 
   ahb_item_t ahb_q[$];
   ahb_result_t ahb_result[int];
+  // hclk edge that ended a transfer's data phase, and the pix_clk edges counted by then
+  longint ahb_end_edge[int];
+  longint ahb_end_pix[int];
   int ahb_next_id = 1;
 
   bit ap_valid = 0;
@@ -464,6 +485,8 @@ module lens_deconv_tb;
         previous_kind = KIND_NONE;
         if (dp_valid && dp_own) begin
           ahb_result[dp.id] = '{rdata: dp_rdata, resp: dp_resp, waits: dp_waits, aborted: 1'b0};
+          ahb_end_edge[dp.id] = hclk_edge;
+          ahb_end_pix[dp.id] = pix_edge_at_hclk;
           if (dp_waits != dp_expected_waits)
             fail($sformatf("%s of %h took %0d wait states, expected %0d", dp.write ? "write" : "read", dp.addr,
                            dp_waits, dp_expected_waits));
@@ -1852,6 +1875,122 @@ module lens_deconv_tb;
       frame_errors_mark = seq.frame_errors;
       frames_done_mark = frames_done;
     end
+
+    commit_window_sweep();
+  endtask
+
+  function automatic void expected_frame(lens_frame frame, lens_settings settings, ref logic [13:0] image[$]);
+    image.delete();
+    for (int y = 0; y < frame.height; y++)
+      for (int x = 0; x < frame.width; x++)
+        image.push_back({12'(lens_pixel(frame, settings, coef, x, y)), x == 0 && y == 0, x == 0});
+  endfunction
+
+  // COMMIT swept across a frame start, from before the data phase ends to well after it
+  // A frame start sampled at the fourth pix_clk edge after the data phase or later must load the new
+  // settings. An earlier one may load them or not, but the frame must then be exact with one of the
+  // two, and PENDING must say which.
+  task automatic commit_window_sweep();
+    lens_settings current = make_settings(24, 8, 16, 1);
+    lens_settings next = make_settings(24, 8, 16, 1);
+    lens_settings other;
+    lens_frame frame;
+    logic [13:0] image_current[$];
+    logic [13:0] image_next[$];
+    logic [31:0] data;
+    ahb_result_t result;
+    int differ;
+    int id;
+    longint offset;
+    bit loaded;
+    bit match_current;
+    bit match_next;
+    int loads[int];
+    int stays[int];
+
+    phase = "COMMIT window setup";
+    foreach (current.gain[i]) current.gain[i] = 40;
+    foreach (next.gain[i]) next.gain[i] = 230;
+    next.noise_shift = 3;
+    write_settings(current);
+    commit_settings();
+    run_frame(random_image(24, 8, 1), 64, 3 * (24 + 64), phase);
+    check_status(phase, 0, 0, 1, 0);
+
+    // each round aims at the first offset from -1 to 8 not yet seen
+    for (int n = 0; n < 30; n++) begin
+      int aim = -2;
+      int lead = 36 + n % 3;
+      for (int k = -1; k <= 8 && aim < -1; k++) if (!loads.exists(k) && !stays.exists(k)) aim = k;
+      if (aim < -1) break;
+      phase = $sformatf("COMMIT aimed %0d pix_clk edges before a frame start", aim);
+      write_settings(next);
+      frame = random_image(24, 8, 1);
+      expected_frame(frame, current, image_current);
+      expected_frame(frame, next, image_next);
+      differ = 0;
+      foreach (image_current[i]) if (image_current[i] !== image_next[i]) differ++;
+      if (differ < 20) fail($sformatf("bench: the two settings differ in only %0d pixels", differ));
+
+      // the model stands aside for this frame, which is judged against both images
+      seq.armed = 0;
+      seq.track = 0;
+      free_output = 1;
+      captured.delete();
+      capture_on = 1;
+      work.delete();
+      idle_beats(lead);
+      build_frame(frame, 64, 3 * (24 + 64), 1);
+      push_work();
+      wait_beat(lead - aim - 3);
+      id = ahb_push(1, ADDR_COMMIT, 32'h1);
+      ahb_wait(id, result);
+      offset = work_base + lead - ahb_end_pix[id];
+      ahb_end_edge.delete(id);
+      ahb_end_pix.delete(id);
+      wait_stim();
+      repeat (100) @(negedge pix_clk);
+      capture_on = 0;
+      free_output = 0;
+      seq.track = 1;
+
+      match_current = captured.size() == image_current.size();
+      match_next = match_current;
+      foreach (captured[i]) begin
+        if (i < image_current.size() && captured[i] !== image_current[i]) match_current = 0;
+        if (i < image_next.size() && captured[i] !== image_next[i]) match_next = 0;
+      end
+      loaded = match_next;
+      if (!match_current && !match_next)
+        fail($sformatf("frame start %0d edges after COMMIT: %0d pixels sent, matching neither settings", offset,
+                       captured.size()));
+      if (offset >= 4 && !loaded) fail($sformatf("frame start %0d edges after COMMIT did not load", offset));
+      if (loaded) loads[int'(offset)] = 1;
+      else stays[int'(offset)] = 1;
+      reg_read(ADDR_COMMIT, data);
+      if (data[0] !== !loaded)
+        fail($sformatf("frame start %0d edges after COMMIT: %s, but PENDING reads %b", offset,
+                       loaded ? "loaded" : "not loaded", data[0]));
+      frames_done++;
+
+      // an unloaded commit loads at the next frame start
+      seq.active = loaded ? next.copy() : current.copy();
+      seq.snapshot = next.copy();
+      seq.armed = !loaded;
+      seq.armed_from = pix_edge;
+      if (!loaded) run_frame(random_image(24, 8, 2), 64, 3 * (24 + 64), phase);
+      check_status(phase, 0, 0, loaded ? 1 : 2, 0);
+      other = current;
+      current = next;
+      next = other;
+    end
+
+    phase = "COMMIT window";
+    for (int k = -1; k <= 8; k++)
+      $display("frame start %0d pix_clk edges after the COMMIT data phase: %s", k,
+               loads.exists(k) ? (stays.exists(k) ? "loaded or not" : "loaded") : (stays.exists(k) ? "not loaded" : "not run"));
+    for (int k = -1; k <= 8; k++)
+      if (!loads.exists(k) && !stays.exists(k)) fail($sformatf("the sweep missed a frame start %0d edges after COMMIT", k));
   endtask
 
   // weights that change strongly from one grid row to the next, at minimum blanking
@@ -1944,6 +2083,81 @@ module lens_deconv_tb;
     push_work();
     wait_drained(phase);
     check_status(phase, 0, 1, 1, 8);
+
+    status_clear_sweep();
+  endtask
+
+  // a STATUS write of 1 to clear swept across the hclk edge at which an overflow event sets the bit
+  // irq rises one edge after the bit is set, which shows that edge. The bit must read 1 when the
+  // write's data phase ends at or before it, and 0 when the write ends later.
+  task automatic status_clear_sweep();
+    lens_settings settings = make_settings(72, 26, 16, 0);
+    lens_frame frame;
+    logic [31:0] data;
+    ahb_result_t result;
+    longint delay = -1;
+    longint base;
+    longint target;
+    longint write_edge;
+    longint set_edge;
+    int id;
+    int start;
+    int met = 0;
+    int later = 0;
+
+    phase = "STATUS clear setup";
+    random_gains(settings);
+    write_settings(settings);
+    commit_settings();
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    status_known = 0;
+    frame = random_image(72, 26, 0);
+    build_frame(frame, 200, 3 * (72 + 64));
+    for (int y = 0; y + 3 < 26; y++) ready_low(production_start(y) + 5, 33);
+    push_work();
+    for (int y = 0; y + 3 < 26; y++) begin
+      phase = $sformatf("STATUS clear on output line %0d", y);
+      start = production_start(y) + 5;
+      wait_beat(start);
+      irq_rise = -1;
+      irq_watch = 1;
+      base = hclk_edge;
+      target = base + delay + (y % 5) - 2;
+      write_edge = -1;
+      if (delay >= 0) begin
+        @(negedge hclk);
+        while (hclk_edge < target - 3) @(negedge hclk);
+        #1;
+        id = ahb_push(1, ADDR_STATUS, 32'h1);
+        ahb_wait(id, result);
+        write_edge = ahb_end_edge[id];
+        ahb_end_edge.delete(id);
+        ahb_end_pix.delete(id);
+      end
+      for (int i = 0; i < 200 && irq_rise < 0; i++) @(negedge hclk);
+      irq_watch = 0;
+      if (irq_rise < 0) fail("overflow event never raised irq");
+      set_edge = irq_rise - 1;
+      if (delay < 0) delay = set_edge - base;
+      repeat (4) @(negedge hclk);
+      reg_read(ADDR_STATUS, data);
+      if (write_edge >= 0) begin
+        if (write_edge == set_edge) met++;
+        if (write_edge > set_edge) later++;
+        if (data[0] !== (write_edge <= set_edge))
+          fail($sformatf("write 1 to clear %0d edges after the overflow bit was set: STATUS %h", write_edge - set_edge,
+                         data));
+      end else if (data[0] !== 1'b1) fail($sformatf("STATUS %h after an overflow", data));
+      if (lost - lost_mark != 1) fail($sformatf("%0d pixels lost, expected 1", lost - lost_mark));
+      reg_write(ADDR_STATUS, 32'h7);
+      lost_mark = lost;
+      repeat (4) @(negedge hclk);
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    wait_drained("STATUS clear frame");
+    check_status("STATUS clear frame", 0, 0, 1, 0);
+    $display("STATUS clear met the overflow event at its own edge %0d times and came after it %0d times", met, later);
+    if (met == 0 || later == 0) fail("the STATUS clear sweep missed the edge at which the bit is set");
   endtask
 
   task automatic start_run();
