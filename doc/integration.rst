@@ -1,0 +1,294 @@
+lens_deconv integration manual
+==============================
+
+``lens_deconv`` is delivered to the chip as a hard block on sky130_fd_sc_hd. It is a rectangle of 3238.26 x 2158.84 um with its signal pins on the die edge on met2 and met3, its own routing on met1 to met4, and its supply straps on met5 on the chip's strap tracks. It contains ten SRAM macros, eight scan chains and two clock trees, one for ``pix_clk`` and one for ``hclk``. What is seen at its ports and registers is specified in the lens_deconv interface manual, and its structure in the lens_deconv plan.
+
+The block is not signed off (see the README). The views are built from the routed database of run route-8, the best routed database for timing, and every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final database into build/views/. ``VIEWS_ODB`` selects another database (its GDS is taken from beside it), and ``VIEWS_OUT`` another folder. Each view is written to a temporary file, checked, and renamed only when its check passes. A view that cannot be built or fails its check stops the target with a non-zero exit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - check
+   * - lens_deconv.gds
+     - the flow's final GDS, with both SRAM layouts merged in
+     - top cell ``lens_deconv``, and each SRAM with every cell of the kit's GDS and at least the kit's shapes in each
+   * - lens_deconv.lef
+     - abstract: signal pins, the met5 straps as ``VDD`` and ``VSS`` pins, obstructions over the whole outline, antenna areas on the signal pins
+     - every port is one pin at the edge on met1 to met4 with an antenna area, each supply has met5 straps across the block, obstructions cover met1 to met5
+   * - lens_deconv.v
+     - netlist without supply pins or physical-only cells (fill, decap, taps, antenna diodes)
+     - instance count
+   * - lens_deconv_pg.v
+     - netlist with supply pins and every cell, for LVS
+     - instance count, cells and SRAMs connected to ``VDD``
+   * - spef/lens_deconv_CORNER.spef
+     - OpenRCX parasitics at ss_100C_1v60 (max rules), tt_025C_1v80 (nominal) and ff_n40C_1v95 (min)
+     - one net for every routed signal net
+   * - lib/lens_deconv_CORNER.lib
+     - timing model of the ``func`` mode at each corner
+     - every port a pin, supplies as pg_pins, the expected arcs on every timed port, read back by OpenSTA
+   * - sdc/lens_deconv_MODE.sdc
+     - constraints on the block's ports for ``func`` and ``shift``
+     - no internal object, no endpoint left unconstrained on the routed netlist
+   * - pins.txt
+     - the signal pins by side, from the abstract
+     -
+
+The GDS is copied, not rewritten. The flow merges the SRAM GDS files, which define the same leaf cells, so ten shared leaf cells (bitcells, sense amplifiers, write drivers, decoder gates and flops) carry their shapes twice. The geometry is unchanged, and DRC found no marker on it in sign-off run route-8 (density was not checked).
+
+The extraction runs in one session a corner with the kit's OpenRCX rules for that corner (max, nominal, min) and the contact resistances of the kit's own extraction deck.
+
+The timing models are written by ``write_timing_model``, one OpenROAD session a corner with only that corner's Liberty and SPEF loaded, from constraints/func.sdc without its ``set_driving_cell`` line (a driving cell would be counted into every arc from a clock port). The SRAMs take their typical view at every corner, as in sign-off. ``make views`` on route-8 took 1 minute 53 seconds with three jobs (``make -j 3``) and 5 minutes 47 seconds without, on a machine shared with other flow runs. The same target also builds on the repaired database of eco-8 (build/eco8).
+
+Outline and pins
+----------------
+
+The block is placed in R0, as the pin sides below assume. MY keeps the supply straps on their tracks but exchanges the west and east pins, and MX or R180 moves the straps off the chip's tracks (see Supply grid). The pins below are those of the abstract of route-8 (pins.txt). Spans are the pin centres along the edge, from the block's origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - ports
+     - pins
+     - layer
+     - span (um)
+   * - west
+     - pixel input, ``pix_clk``, ``pix_rst_n``
+     - ``pix_clk``, ``pix_rst_n``, ``pix_in_valid``, ``pix_in_data[11:0]``, ``pix_in_frame_start``, ``pix_in_line_start``
+     - 17
+     - met3
+     - y 1285.54 to 1709.86
+   * - east
+     - pixel output
+     - ``pix_out_valid``, ``pix_out_data[11:0]``, ``pix_out_frame_start``, ``pix_out_line_start``, ``pix_out_ready``
+     - 16
+     - met3
+     - y 491.30 to 763.30
+   * - south
+     - AHB-Lite slave, ``hclk``, ``hresetn``, ``irq``
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
+     - 89
+     - met2
+     - x 2388.55 to 2663.63
+   * - north
+     - test
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - met2
+     - x 777.63 to 3051.87
+
+The pixel input pins face the mouth of the first line-buffer channel, the outputs lie above the coefficient macro, and the bus pins lie under it. The chip's frame-store writer sits across the die from the east edge, and its wires are budgeted in the output delays below.
+
+Each input pin carries, as ``ANTENNAGATEAREA``, the gate area of the cells that it drives inside the block, and each output pin, as ``ANTENNADIFFAREA``, the diffusion area of its driver. OpenROAD writes the abstract without them, so they are added from the cell LEFs. The block's own antenna diodes are not counted, which errs on the safe side. ``htrans[0]`` is not read by the block and has neither.
+
+Keep-outs
+---------
+
+The abstract obstructs the whole outline on li1 and met1 to met5. The chip must route no signal over the block on any layer, and it places no cell, tap or fill inside it. On met5 only the chip's supply straps may meet the block, on the block's own strap tracks, which are also its supply pins.
+
+Supply grid
+-----------
+
+The supplies are ``VDD`` and ``VSS`` at 1.8 V nominal. Inside the block the grid has met1 rails, met4 straps of 1.6 um running north to south every 45 um (each net every 90 um), and met5 straps running east to west across the full width. The SRAMs' supply rings are sealed on met3 and met4 and are reached only by via4 from the met5 straps, so the met5 straps carry the whole block and must be fed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - width
+     - centre lines, y from the block's origin
+     - straps
+   * - ``VDD``
+     - met5
+     - 3.2 um
+     - 45 + 90 k um (45 to 2115)
+     - 24
+   * - ``VSS``
+     - met5
+     - 3.2 um
+     - 90 k um (90 to 2070)
+     - 23
+
+Every strap runs from x = 0 to x = 3238.26 um and is a pin of its net in the abstract. The chip's met5 straps (3.2 um, ``VDD`` and ``VSS`` alternating, each net every 90 um) must lie on these centre lines, which is the case when the block's origin sits on a multiple of 90 um in y of the chip's strap grid, with the chip's ``VDD`` straps on odd multiples of 45 um. The chip's straps join the block's at the west and east edges. These strap ends are the feed points of the block's IR-drop analysis, so at least the straps at both edges must be driven by the chip.
+
+The requirements allow 2% static drop on each rail for the block's own share. The block uses 0.72% (12.97 mV) at tt_025C_1v80 with the workload's activity, 7 mW for each line-buffer SRAM and 1 mW for the coefficient SRAM, fed at the strap ends (sign-off runs route-8 and eco-8, the same figure in both). The block's power in that analysis is 144.9 mW, of which 106.5 mW are the SRAMs. The chip's drop up to the block's edges adds to this and must stay within the remaining 1.28%.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func
+     - shift
+     - edge
+   * - ``pix_clk``
+     - the sensor's pixel rate
+     - 12.5 ns (80 MHz)
+     - 40 ns
+     - west
+   * - ``hclk``
+     - the fabric clock
+     - 20 ns (50 MHz)
+     - 40 ns
+     - south
+
+The two clocks are asynchronous and need no phase or frequency relation. Every path between them ends in a synchronizer or in a register that a synchronized handshake holds stable. Such paths are bounded to one pixel period. The generated constraints carry these bounds, and the chip adds none of its own between the clocks. Each clock port drives the root buffer of its tree (a clkbuf_16). The block was closed with 0.35 ns of setup and 50 ps of hold uncertainty, which the chip's own jitter and skew at the clock ports must not exceed.
+
+The trees' insertion delays appear in the timing models as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins. The mean arrival over each clock's registers, which the port budgets count from, is given in the figures below.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source and release
+     - minimum length
+   * - ``hresetn``
+     - the AHB system, released synchronously to ``hclk`` as AMBA requires, and timed as an AHB input
+     - 4 ``hclk`` cycles with ``hclk`` running
+   * - ``pix_rst_n``
+     - the chip's reset controller, with no timing to either clock, resynchronized inside the block
+     - 4 ``pix_clk`` and 4 ``hclk`` cycles, both clocks running
+   * - both
+     - as above
+     - the longer of the two, with ``hresetn`` asserted at least 4 ``hclk`` cycles before ``pix_rst_n`` is released
+
+The order in which the two are released is free. When both are applied, ``hresetn`` must already have been low for 4 ``hclk`` cycles when ``pix_rst_n`` rises, so that the active settings take the reset values. The first AHB transfer after ``hresetn`` is released is accepted. After ``pix_rst_n`` is released, input is taken from the fourth ``pix_clk`` edge on, and a frame start before it is dropped with its frame (lens_deconv plan, section Resets).
+
+Port budgets
+------------
+
+Every port is timed in the block against the mean clock arrival over the registers of its clock, not against the clock at the clock pin. The budgets below are the delays outside the block, from that mean arrival, as written in constraints/func.sdc. The registers on port paths lie within 0.27 ns of the mean at ss_100C_1v60 (run cts-8), except the first and last flops of the scan chains (see Test).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input, max / min
+     - output, max / min
+   * - pixel input
+     - ``pix_in_*``
+     - ``pix_clk``
+     - 5.0 / 0.0 ns
+     -
+   * - pixel output
+     - ``pix_out_*`` except ready
+     - ``pix_clk``
+     -
+     - 8.1 / 0.0 ns
+   * - pixel output ready
+     - ``pix_out_ready``
+     - ``pix_clk``
+     - 8.1 / 0.0 ns
+     -
+   * - AHB-Lite
+     - bus inputs with ``hresetn``, bus outputs with ``irq``
+     - ``hclk``
+     - 9.0 / 0.0 ns
+     - 9.0 / 0.0 ns
+   * - scan chains 0 to 6 (func)
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``pix_clk``
+     - 6.25 / 0.0 ns
+     - 6.25 / 0.0 ns
+   * - scan chain 7 (func)
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 10.0 / 0.0 ns
+     - 10.0 / 0.0 ns
+   * - ``pix_rst_n``
+     - 
+     - none
+     - 12.5 ns from the pin to the registers inside the block, no hold check
+     -
+
+The block assumed that each input is driven by a ``sky130_fd_sc_hd__buf_2`` and that each output drives 20 fF. A chip driver with a slower edge, or a larger load, uses up part of the budget. In ``shift`` every timed port has 10 ns in and out.
+
+Constraints for the chip
+------------------------
+
+sdc/lens_deconv_func.sdc and sdc/lens_deconv_shift.sdc are generated from the block's SDC for each mode by scripts/views/port_sdc.tcl. They name only the block's ports and its two clocks, and contain:
+
+- the clocks on ``pix_clk`` and ``hclk`` with the mode's periods and uncertainties
+- the case analysis on ``scan_en`` and ``test_mode`` (0 in ``func``, 1 in ``shift``)
+- the port budgets, moved from the mean clock arrival to the clock edge at the block's clock pin: the ``-max`` values add the mean arrival at ss_100C_1v60 to input delays and subtract it from output delays, and the ``-min`` values do the same with the mean arrival at ff_n40C_1v95
+- the bound on ``pix_rst_n`` (and in ``shift`` on ``hresetn``) and the bounds between the clocks.
+
+They leave out the block's own on-chip variation, the SRAM derates, the transition and fanout limits, and the driving cell and load, because the chip sets its own and the block's are already in the models. ``set_propagated_clock`` is left to the chip as well. The reference pin that the block's SDC uses for the mean arrival is an internal pin and cannot appear in a chip constraint, so the budgets are moved to the clock pin as above. The sign-off of the block keeps using constraints/func.sdc and constraints/shift.sdc.
+
+On route-8 the ``func`` file holds, for example, ``set_input_delay -max 10.200`` on the pixel inputs (5.0 + 5.200), ``set_output_delay -max 2.900`` on the pixel outputs (8.1 - 5.200) and ``set_output_delay -min -1.914`` on them (0.0 - 1.914).
+
+Timing models
+-------------
+
+The models describe the ``func`` mode. Inputs carry ``setup_rising`` and ``hold_rising`` checks against their clock, outputs ``rising_edge`` arcs with tables over load, and ``pix_rst_n`` a setup check only. ``scan_en``, ``test_mode`` and ``htrans[0]`` have no arcs. The supplies are pg_pins.
+
+The models include the block's 5% variation and the SRAMs' 10%, so the chip should not derate the model's arcs again. Three limits of the models must be known at the chip:
+
+- They take the block's clock tree at its late arrival for setup and hold alike. Against flat timing with the block's variation, an input's setup check therefore reads too small. At ss_100C_1v60 on route-8, ``pix_in_valid`` has a setup of 0.77 ns in the model and needs 1.32 ns in flat timing of the same paths. Hold at the inputs reads pessimistic for the same reason.
+- Each arc has one value, the late one, so the clock-to-output arcs give the chip's hold checks the slowest delay of the corner.
+- Every figure that passes through an SRAM rests on its typical view.
+
+The chip's sign-off timing must therefore read the block flat, from lens_deconv.v and the SPEF of each corner, with constraints/func.sdc and constraints/shift.sdc applied to the block. The models serve floorplanning and the chip's own timing repair.
+
+Test
+----
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``pix_clk`` flops (685 to 687 flops each) and chain 7 the 432 ``hclk`` flops, so no chain changes clock. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains were stitched by placement, and the scan shift simulation passes through every chain on the final netlist of eco-8 (make scan-sim).
+
+The first and last flops of the ``pix_clk`` chains are clocked up to 1.31 ns from their clock's mean arrival at ss_100C_1v60 (sign-off run eco-8), outside the 0.3 ns that the block holds its port registers to. This is an open item of the block. The ``shift`` mode meets setup and hold at every corner in the same run.
+
+Figures
+-------
+
+Made by ``make views`` with ``VIEWS_ODB`` set to the final database of route-8 (build/flow), the ``func`` SDC without its driving cell and this run's own extraction. The setup slack is larger than sign-off's (+0.275 ns at ss_100C_1v60), because no driving cell delays the inputs. Hold equals sign-off's at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - mean clock arrival, ``pix_clk``
+     - 5.200 ns
+     - 2.896 ns
+     - 1.914 ns
+   * - mean clock arrival, ``hclk``
+     - 1.958 ns
+     - 1.084 ns
+     - 0.729 ns
+   * - setup slack, ``func``
+     - +0.371 ns
+     - +2.103 ns
+     - +2.551 ns
+   * - hold slack, ``func``
+     - +0.189 ns
+     - +0.054 ns
+     - +0.009 ns
+
+Route-8 has 64 signal nets that are open at antenna diodes (sign-off run route-8). Their SPEF entries are partial, and the models were written with them as they are.
+
+What was not run
+----------------
+
+No chip top has read these views. The abstract was not placed in a chip floorplan, the models and the constraints were not read by a chip's timing, and no flat timing across the chip was run. The GDS was not checked again apart from its SRAM content, and the netlist with supply pins was not compared with the layout here (sign-off's LVS of eco-8 reports the 38 open nets at antenna diodes). The model against flat timing was compared for ``pix_in_valid`` at ss_100C_1v60 only.
