@@ -30,7 +30,7 @@ export CORNERS = slow fast
 # floorplan
 # outline fixed at RTL freeze, derived from the frozen netlist in the plan
 export DIE_AREA = 0 0 3238.26 2158.84
-export CORE_AREA = 10 30 3228.26 2128.84
+export CORE_AREA = 10.12 32.64 3227.82 2127.04
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

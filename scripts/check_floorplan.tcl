@@ -24,7 +24,7 @@ if {[catch {
     # targets from the plan
     set utilization_target 45.0
     set utilization_tolerance 0.5
-    set frozen_outline {0 0 3238260 2158840 10000 30000 3228260 2128840}
+    set frozen_outline {0 0 3238260 2158840 10120 32640 3227820 2127040}
     set channel_min 60.0
     set halo 5.0
     set top_pitch 6.9
@@ -197,7 +197,7 @@ if {[catch {
     }
 
     # drivers at the SRAM input pins
-    set driver_reach 12.0
+    set driver_reach 20.0
     set inputs 0
     set far_inputs {}
     foreach inst $macros {
