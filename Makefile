@@ -21,7 +21,7 @@ all: place
 # technology set-up from the installed kit
 tech: $(TECH)/sky130hd/config.mk
 
-$(TECH)/sky130hd/config.mk: scripts/tech_setup.tcl
+$(TECH)/sky130hd/config.mk: scripts/tech_setup.tcl flow/wire_rc_fit.csv
 	tclsh scripts/tech_setup.tcl $(TECH)
 
 # flow stages
@@ -71,12 +71,24 @@ ECO_DONE := $(RESULTS)/5_4_eco.done
 
 eco: $(ECO_DONE)
 
+ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
+
 $(ECO_DONE): $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	for corner in slow fast; do \
+		$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_before_$$corner ECO_ODB=5_route.odb ECO_CORNER=$$corner \
+			ECO_SPEF=5_4_eco_before_$$corner.spef; \
+	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	if [ -f $(RESULTS)/5_4_eco.odb ]; then \
+		for corner in slow fast; do \
+			$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_after_$$corner ECO_ODB=5_4_eco.odb ECO_CORNER=$$corner \
+				ECO_SPEF=5_4_eco_after_$$corner.spef; \
+		done; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check; \
+	fi
 	touch $@
 
-$(RESULTS)/5_3_fillcell.odb: tech
+$(RESULTS)/5_3_fillcell.odb: | tech
 	$(ORFS) route
 
 final: tech
@@ -90,10 +102,15 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/lens_deconv/base
 FIGURES := $(REPORTS)/figures
 STAGE_TIMING = TECH_CONFIG=$(TECH)/sky130hd/config.mk openroad -exit -no_splash -no_init -threads 4 scripts/stage_timing.tcl
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: final
 	status=0; \
-	signoff run signoff/lens_deconv.toml -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT) || status=1; \
-	for check in scan-sim fourstate clock-slew flow-figures; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run signoff/lens_deconv.toml -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	for check in scan-sim fourstate clock-slew flow-figures floorplan-check views; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 # clock transition at every clock pin, each corner and mode, on sign-off's parasitics
@@ -163,3 +180,4 @@ clean-flow:
 
 # the project's own netlist checks
 include tests/checks.mk
+include views.mk

@@ -1,95 +1,111 @@
 # repair of the routed design
-# Slew, capacitance, fanout, setup and hold are repaired on extracted parasitics, and only the
-# nets whose cells were added, resized or moved are routed again. Run through the flow's own
-# environment (make eco), which gives the corners, the don't-use list and the repair helpers.
+# Slew, capacitance, fanout, setup, hold and antennas are repaired on extracted parasitics. Every
+# net on a changed cell, every net whose pins changed and every net with a pin that its routing
+# does not reach is routed again. A database without violations is left as it is. The result is
+# written as 5_4_eco.odb and judged by flow/eco_check.tcl, which takes it only if no class got worse.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/eco_classes.tcl
+source $::env(PROJECT_DIR)/scripts/open_pins.tcl
 set_propagated_clock [all_clocks]
-
-proc extracted_timing {label} {
-    utl::info FLW 980 "$label: setup [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
-        hold [sta::format_time [sta::worst_slack_cmd min] 3] ns, TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
-}
-extracted_timing "before repair"
-
-# cells as they stand, to find what repair changes
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+file delete $::env(RESULTS_DIR)/5_4_eco.odb
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+set before_classes [eco_classes $block 5_4_eco_before [drc_count $::env(REPORTS_DIR)/5_route_drc.rpt]]
+set channel [open $::env(RESULTS_DIR)/5_4_eco_before.txt w]
+puts $channel $before_classes
+close $channel
+utl::info FLW 980 "before repair: $before_classes"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set clean [expr {[dict get $before_classes setup_wns] >= 0 && [dict get $before_classes hold_wns] >= 0}]
+foreach class {slew capacitance fanout antenna open_nets drc} {
+    if {[dict get $before_classes $class] > 0} { set clean 0 }
+}
+if {$clean} {
+    utl::info FLW 984 "no violation on the routed design, nothing repaired"
+    exit
+}
+
+# cells and pins as they stand, to find what repair changes
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
+}
+set open_before [lsort -unique [lmap pin [open_pins $block] {lindex $pin 0}]]
 
 remove_fillers
 global_route -start_incremental
 
-# diodes of failed antenna repairs
-# Where a diode for an SRAM pin found no site near enough, each repair round added more diodes to
-# the same net without mending it, up to 44 on one net, which broke fanout and slew. Every diode
-# on a net that holds eight or more is taken out, and those nets stay antenna misses.
-set diodes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
-    set net [[$inst findITerm DIODE] getNet]
-    if {$net eq "NULL"} continue
-    dict lappend diodes [$net getName] $inst
-}
-set removed 0
-set stripped {}
-dict for {name insts} $diodes {
-    if {[llength $insts] < 8} continue
-    set net [[[lindex $insts 0] findITerm DIODE] getNet]
-    dict set stripped $name $net
-    foreach inst $insts {
-        [$inst findITerm DIODE] disconnect
-        odb::dbInst_destroy $inst
-        incr removed
-    }
-}
-utl::info FLW 983 "$removed diodes taken out of [dict size $stripped] nets"
 repair_design_helper
+set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_DRT)
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_BUFFER_CELLS)
-# The routed cells are FIRM, and resized ones must be free to move off their neighbours.
+if {[dict get $before_classes antenna] > 0} {
+    if {[catch {repair_antennas -iterations 1 -ratio_margin 10} message]} {
+        utl::warn FLW 985 "antenna repair stopped: $message"
+    }
+}
+
+# only new and resized cells move
+# Unchanged cells are locked around legalization and get their own status back afterwards.
+set changed_cells {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [lrange [dict get $cells_before $name] 0 2] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+    } else {
         $inst setPlacementStatus PLACED
+        lappend changed_cells $inst
     }
 }
 detailed_placement -max_displacement {2000 400}
 utl::info FLW 981 "Placement violations [check_placement -verbose]."
-
-# wires of every net on a changed cell
-set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex [dict get $cells_before $name] 3]
     }
 }
-foreach net [dict values [dict merge $changed $stripped]] {
+
+# nets routed again
+set reroute [dict create]
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || $name in $open_before} {
+        dict set reroute $name $net
+    }
+}
+foreach net [dict values $reroute] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 982 "[dict size $changed] nets routed again"
+utl::info FLW 982 "[llength $changed_cells] cells changed, [dict size $reroute] nets routed again"
 global_route -end_incremental -allow_congestion
 
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-detailed_route {*}$drt_args
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

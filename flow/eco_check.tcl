@@ -1,0 +1,33 @@
+# judgement of the repaired database
+# Each class of the repaired database on its own extraction is set beside the database it started
+# from. The repair is taken only when no class is worse: no open net and no router violation, no
+# more antenna, slew, capacitance or fanout violations, and setup and hold no worse than 10 ps.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/eco_classes.tcl
+source $::env(PROJECT_DIR)/scripts/open_pins.tcl
+set_propagated_clock [all_clocks]
+
+set channel [open $::env(RESULTS_DIR)/5_4_eco_before.txt]
+set before [read $channel]
+close $channel
+set after [eco_classes [ord::get_db_block] 5_4_eco_after [drc_count $::env(REPORTS_DIR)/5_4_eco_drc.rpt]]
+
+set worse {}
+dict for {class value} $after {
+    set old [dict get $before $class]
+    puts [format "eco %-12s %12s %12s" $class $old $value]
+    if {$class in {setup_wns hold_wns}} {
+        if {$value < 0 && $value < $old - 0.010} { lappend worse $class }
+    } elseif {$class in {open_nets drc}} {
+        if {$value > 0} { lappend worse $class }
+    } elseif {$class ne "setup_tns" && $value > $old} {
+        lappend worse $class
+    }
+}
+if {[llength $worse] > 0} {
+    utl::error FLW 986 "the repaired database is worse in: $worse"
+}
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+utl::info FLW 987 "repaired database taken"
