@@ -13,7 +13,7 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) BASIS_COUNT=$(BASIS_COUNT)
 
-.PHONY: all tech synth basis-counts floorplan place place-reports picture cts clock-report route eco final signoff clock-slew clock-slew-fault \
+.PHONY: all tech synth basis-counts floorplan place place-reports picture cts clock-report route eco final eco-check signoff clock-slew clock-slew-fault \
 	flow-figures flow-check floorplan-check ci-flow ci clean-flow
 
 all: place
@@ -91,10 +91,15 @@ $(ECO_DONE): $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: | tech
 	$(ORFS) route
 
+# A refused repair leaves the routed database as it was, and make signoff reports it.
 final: tech
 	$(ORFS) route
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco || echo "eco: repair on the routed database failed or was refused"
 	$(ORFS) finish
+
+eco-check:
+	test -f $(ECO_DONE) || { echo "eco: no accepted repair on the routed database"; exit 1; }
+	grep -h "^eco \|FLW-098[04]" $(FLOW_WORK)/logs/sky130hd/lens_deconv/base/5_4_eco*.log || true
 
 # sign-off of the routed block, then the project's own checks on it
 SIGNOFF_OUT := $(BUILD)/signoff/lens_deconv
@@ -108,7 +113,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	signoff run signoff/lens_deconv.toml -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in scan-sim fourstate clock-slew flow-figures floorplan-check views; do \
+	for check in eco-check scan-sim fourstate clock-slew flow-figures floorplan-check views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

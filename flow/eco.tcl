@@ -53,9 +53,19 @@ repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_BUFFER_CELLS)
+# A diode that the antenna repair cannot legalize stops it midway (DPL-0036) and leaves its diodes
+# unplaced, so on failure every diode that it added is taken out again.
 if {[dict get $before_classes antenna] > 0} {
+    set diodes_before [lmap inst [$block getInsts] {expr {[string match ANTENNA* [$inst getName]] ? [$inst getName] : [continue]}}]
     if {[catch {repair_antennas -iterations 1 -ratio_margin 10} message]} {
-        utl::warn FLW 985 "antenna repair stopped: $message"
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match ANTENNA* [$inst getName]] || [$inst getName] in $diodes_before} continue
+            foreach iterm [$inst getITerms] { $iterm disconnect }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        utl::warn FLW 985 "antenna repair stopped ($message), its $removed diodes taken out"
     }
 }
 
@@ -73,8 +83,31 @@ foreach inst [$block getInsts] {
         lappend changed_cells $inst
     }
 }
+set wanted [dict create]
+foreach inst $changed_cells {
+    dict set wanted [$inst getName] [$inst getLocation]
+}
 detailed_placement -max_displacement {2000 400}
-utl::info FLW 981 "Placement violations [check_placement -verbose]."
+
+# A buffer that repair put over a macro can land a millimetre away, where it makes the net worse
+# than before, so new buffers moved more than 50 um by legalization are taken out again.
+set strays {}
+dict for {name location} $wanted {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $cells_before $name]} continue
+    if {![regexp {__(buf|clkbuf|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]]} continue
+    lassign $location x y
+    lassign [$inst getLocation] placed_x placed_y
+    if {abs($placed_x - $x) + abs($placed_y - $y) > 50 * [$block getDbUnitsPerMicron]} {
+        lappend strays $name
+    }
+}
+if {[llength $strays] > 0} {
+    remove_buffers {*}$strays
+}
+set changed_cells [lmap name [dict keys $wanted] {expr {$name in $strays ? [continue] : [$block findInst $name]}}]
+utl::info FLW 981 "[llength $strays] new buffers taken out after legalization moved them over 50 um;\
+    placement violations [check_placement -verbose]."
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
