@@ -90,7 +90,8 @@ foreach inst $changed_cells {
 detailed_placement -max_displacement {2000 400}
 
 # A buffer that repair put over a macro can land a millimetre away, where it makes the net worse
-# than before, so new buffers moved more than 50 um by legalization are taken out again.
+# than before. Taking it out again stops the incremental global route (GRT-0703), so such buffers
+# are only counted, and the check after routing judges the result.
 set strays {}
 dict for {name location} $wanted {
     set inst [$block findInst $name]
@@ -102,11 +103,7 @@ dict for {name location} $wanted {
         lappend strays $name
     }
 }
-if {[llength $strays] > 0} {
-    remove_buffers {*}$strays
-}
-set changed_cells [lmap name [dict keys $wanted] {expr {$name in $strays ? [continue] : [$block findInst $name]}}]
-utl::info FLW 981 "[llength $strays] new buffers taken out after legalization moved them over 50 um;\
+utl::info FLW 981 "[llength $strays] new buffers moved over 50 um by legalization, first [lrange $strays 0 4];\
     placement violations [check_placement -verbose]."
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -1,0 +1,47 @@
+Antennas at the SRAM input pins
+===============================
+
+Run route-8 ended with 64 nets over the antenna ratio and 64 nets open at diodes, and its repair on
+the routed database (eco-8) with 83 over the ratio, 38 open and 90 pins over the slew limit. This
+record gives the diagnosis from the reports of those runs and the fix that runs 9 and final-1 take.
+
+Diagnosis
+---------
+
+The run-time SRAM views give each input pin an antenna gate area of 0.06 um2 (the kit's views carry
+none). The side-area ratio limit without a diode is 400, so about 14 um of met3 or met4 (0.845 um
+thick) beside such a pin breaks it. With the floorplan of run 8 the drivers of the SRAM inputs stood
+wherever placement put them, up to several hundred microns away, and the north and south macro rows
+had no rows at all beside their write pins.
+
+The global-route repair of grt-8 first put 293 jumpers on 264 nets (596 violations to 355), then
+stopped on a diode that it could not legalize even 500 sites and 100 rows away::
+
+   [INFO GRT-0302] Inserted 293 jumpers for 264 nets.
+   [INFO GRT-0012] Found 355 antenna violations.
+   [INFO DPL-0035]  ANTENNA_543
+   [ERROR DPL-0036] Detailed placement failed.
+
+The error ends the whole command, so the repair never reached the other nets. Of the 64 nets over the
+ratio on route-8 (sign-off's check_antennas report), 7 ended at SRAM pins and 57 at standard-cell
+inputs, on met1 to met4, all of them nets that the aborted repair had not reached. Each later round
+after detailed routing failed the same way and added more diodes to the same nets without routing
+them: the next detailed route left the new diode pins unconnected, which made the 64 open nets.
+The repair on the routed database then took the diodes off nets with eight or more (up to 44 on one
+net), which left their long wires with neither diodes nor buffers, and so the slew misses at the
+SRAM address pins (worst 3.81 ns at u_line_buffer.u_bank0_slice1.u_sram/addr0[4]).
+
+Fix
+---
+
+- Every SRAM input pin other than the clocks gets a driver of its own, just outside a 5 um halo and
+  facing the pin (flow/sram_inputs.tcl, after global placement): a buf_2, or the pin's tie cell
+  where the input is tied. The net from the driver to the pin is kept from repair. On run 9, 483 pins
+  were buffered and 85 tie cells moved. The floorplan check holds every input pin to a driver within
+  20 um.
+- The north and south macro rows stand 34.5 um off the core edge, so their write pins face rows. A
+  band of 16 um round every macro is kept free in global placement for the drivers and the diodes.
+- Rows come to 5 um from the macros (10 um before).
+- No antenna repair runs after detailed routing. What the global-route repair leaves goes to the
+  repair on the routed database, which routes again every net whose pins changed and every net with
+  a pin that routing does not reach, and refuses a result with any open net (runs/eco.rst).

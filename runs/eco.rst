@@ -1,0 +1,55 @@
+Repair on the routed database
+=============================
+
+The repair of eco-8 routed again only the nets on cells that it changed. It left 38 nets open at
+diodes that it had added or kept, and traded the open nets of route-8 for 90 slew misses and
+-0.302 ns of setup (runs/signoff_eco8.rst). The stage was rewritten to end clean or fail.
+
+How it works now
+----------------
+
+- ``make eco`` extracts the routed database with the kit's max rules for the slow corner and its
+  min rules for the fast one, each in a session of its own and with the kit's cut resistances, as
+  sign-off does (flow/eco_extract.tcl).
+- flow/eco.tcl counts the classes on that extraction: setup WNS and TNS at the slow corner, hold WNS
+  at the fast one, slew, capacitance and fanout misses, nets over the antenna ratio, nets with a pin
+  that their routing does not reach (scripts/open_pins.tcl) and the router's violations. A database
+  with none of them is left as it is.
+- Otherwise it repairs design rules, setup to the detailed-route guard band and hold, and runs one
+  antenna repair. If that repair stops midway (DPL-0036), every diode it added is taken out again.
+  Unchanged cells are locked while new and resized cells are legalized. New buffers that
+  legalization moves more than 50 um are counted in the log. Taking them out again stopped the
+  incremental global route (GRT-0703) in the second trial, so they stay, and the check after
+  routing judges the result.
+- Every net on a changed cell, every net whose pins changed and every net with a pin that its routing
+  does not reach is routed again. The result is written as 5_4_eco.odb.
+- That database is extracted again and flow/eco_check.tcl prints each class before and after. It is
+  taken as 5_route.odb only if there is no open net and no router violation, no class has more misses
+  and setup and hold are no more than 10 ps worse. Otherwise the stage fails, make final goes on with
+  the routed database as it was, and make signoff fails its eco-check.
+
+Trial on route-8
+----------------
+
+The first version ran on a copy of route-8 (work folder eco9t, 4 threads). Its check refused the
+result::
+
+   eco setup_wns           0.000       -3.474
+   eco setup_tns           0.000     -308.401
+   eco hold_wns            0.000        0.048
+   eco slew                  212          101
+   eco capacitance             2           11
+   eco fanout                 16            9
+   eco antenna                64           25
+   eco open_nets              64           28
+   eco drc                     0            0
+   [ERROR FLW-0986] the repaired database is worse in: setup_wns capacitance open_nets
+
+The setup and hold columns before the repair read 0.000 because that version printed the timer's
+internal units (seconds) with three decimals, fixed since. The setup miss was a buf_1 that design
+repair had put on pix_in_valid's net over a macro. Legalization moved it far off, where it drove
+0.253 pF with a 4.66 ns slew. The 28 open nets were diodes of an antenna repair that had stopped on
+DPL-0036 and were never placed. In the second trial the failed antenna repair's 210 diodes were
+taken out as intended, and the removal of far-moved buffers stopped the stage with GRT-0703. The
+new floorplan gives every SRAM input pin a driver at the pin (runs/antenna.rst), which removes the
+slew misses that called for those buffers on route-8.
