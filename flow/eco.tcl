@@ -57,7 +57,11 @@ set_dont_use $::env(HOLD_BUFFER_CELLS)
 # unplaced, so on failure every diode that it added is taken out again.
 if {[dict get $before_classes antenna] > 0} {
     set diodes_before [lmap inst [$block getInsts] {expr {[string match ANTENNA* [$inst getName]] ? [$inst getName] : [continue]}}]
-    if {[catch {repair_antennas -iterations 1 -ratio_margin 10} message]} {
+    set kept_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+    foreach net $kept_nets { $net setDoNotTouch 0 }
+    set failed [catch {repair_antennas -iterations 1 -ratio_margin 10} message]
+    foreach net $kept_nets { $net setDoNotTouch 1 }
+    if {$failed} {
         set removed 0
         foreach inst [$block getInsts] {
             if {![string match ANTENNA* [$inst getName]] || [$inst getName] in $diodes_before} continue

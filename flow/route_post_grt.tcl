@@ -26,10 +26,15 @@ legalize_routed
 # placed with a 30% margin on the ratio to leave room for the detailed router's detours.
 # Diodes for the SRAM pins can land where no site is near enough for the repair's own legalizer
 # (DPL-0036), so they are legalized here with more room when that happens.
+# The nets into the SRAM pins are kept from repair (flow/sram_inputs.tcl), and a diode on one of them
+# stopped the whole repair (ODB-0373), so they are freed for it and kept again afterwards.
+set kept_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+foreach net $kept_nets { $net setDoNotTouch 0 }
 if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
     utl::warn FLW 960 "antenna repair stopped: $message"
     legalize_routed
 }
+foreach net $kept_nets { $net setDoNotTouch 1 }
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
