@@ -81,3 +81,4 @@ fourstate-fault: $(CHECKS)/sram_models.v
 	grep -m 4 -E 'FOURSTATE FAIL|pix_out_valid is' $(CHECKS)/fourstate_fault/reset.log
 	grep -q 'pix_out_valid is' $(CHECKS)/fourstate_fault/reset.log
 	echo "fourstate-fault: the cut reset failed as expected"
+include tests/formal.mk
