@@ -64,6 +64,7 @@ report_tns
 
 # timing repair at both corners
 repair_design_helper
+set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_CTS)
 repair_timing_helper -setup
 
 # hold repair frees the delay cells, which the rest of the flow leaves alone
