@@ -115,3 +115,136 @@ The flow SDC then has setup +0.01 ns, TNS 0 and hold +0.05 ns after repair and 3
 The tree step took 20 minutes, most of it in the read-clock rounds, which update timing for each
 buffer. The worst port register at the slow corner lies 35 ps inside the 300 ps window, so the
 final layout may move it out.
+
+Runs cts-9a to cts-9c
+---------------------
+
+The tree of cts-8 left three misses that sign-off or the own transition check found on the routed
+layout: 78 pins of the window gate's branch over 0.5 ns at ss_100C_1v60 (worst 0.727 ns at
+``clkbuf_4_15__f_u_window.u_window_gate.gclk/A``), six register clock pins at 189 ps at
+tt_025C_1v80, and the scan chains' end flops 1.35 ns from the mean, which the port-register
+balancing did not take in. The window gate's tree is the cause of the first. The tree builder
+drives the whole H-tree of a gate, 2.3 mm of wire and 16 buffer inputs for the window's 564
+registers, from its first buffer (``clknet_0_u_window.u_window_gate.gclk``). Commit c0abec7 had
+already added the scan ports to the port registers and lowered the clock-pin limit to 0.17 ns.
+
+Each run below starts from a copy of the placed database of place-8 and runs only the tree step.
+Figures are on placement parasitics, from scripts/clock_report.tcl at each corner, which now also
+reports the transition at every pin of the trees and the clock power (report_power with the default
+activity). All three runs include commit c0abec7, which had not been run before. Hold buffers and setup are from the tree step's log, after timing repair, on the flow
+SDC with both corners loaded.
+
+Settings of the tree builder were first compared on the tree alone, with only the root buffer and
+the repair of long clock wires after it (ss_100C_1v60):
+
+.. list-table::
+   :header-rows: 1
+
+   * - settings
+     - pix_clk latency, mean
+     - worst transition in the tree
+   * - cts-8 settings, first nets of the gate trees split in quadrants
+     - 3.79 to 7.00 ns, 5.63 ns
+     - 0.674 ns (a net of 27 loads, split in cts-9c too)
+   * - gate trees counted, levels balanced
+     - 5.14 to 6.99 ns, 5.89 ns
+     - 0.600 ns (window gate)
+   * - the same, buffers at branches over 150 um
+     - 6.32 to 8.27 ns, 7.12 ns
+     - 0.516 ns
+   * - the same, clusters of 30 um
+     - 6.15 to 8.29 ns, 6.98 ns
+     - 0.461 ns
+   * - cts-8 settings, buffers at branches over 150 um, clusters of 30 um
+     - 5.66 to 10.54 ns, 7.45 ns
+     - 0.407 ns
+
+Branch buffers meet the transition limit as built, but they put two or three more stages into every
+gate's tree and make the tree 1 to 1.5 ns deeper.
+
+Run cts-9a counted the gates' own trees (``-no_insertion_delay`` dropped), balanced levels, put
+buffers at branches over 150 um, clustered within 30 um, drove a clkbuf_16 trunk every 500 um from
+the pin, and delayed each leaf branch more than 0.4 ns ahead of the median arrival. Every tree pin
+met 0.5 ns (worst 0.436 ns), but with the gates' delay counted the tree builder made a macro tree
+that it balanced with 113 delay buffers, and the branch balancing added 747 more. Four read clocks
+came 1.1 to 3.0 ns after their capture registers, where the read-clock step can only add delay::
+
+   pix_clk registers 4803 latency 6.830 to 9.449 ns mean 8.001 ns
+   pix_clk port registers 178, 12 over 0.3 ns from the mean, worst +1.444 ns at u_frame_control.token_data[9]_reg/CLK
+   macro clock pin u_line_buffer.u_bank0_slice2.u_sram/clk1 pix_clk latency 10.684 ns, +2.683 ns from the mean, 24 capture registers -2.965 to -2.533 ns from the pin
+
+Timing repair then left setup at -0.61 ns with 776 hold buffers, and the run was dropped. Run cts-9b
+went back to the settings of cts-8 and added only the branch buffers and the trunk. The deeper gate
+trees left the port registers at -0.359 to +0.061 ns of the mean after the twelve rounds, and 266
+clock pins over 0.17 ns. It was stopped in the read-clock rounds, before timing repair.
+
+Run cts-9c keeps the settings of cts-8 and builds the wide nets of the tree in quadrants right after
+the tree builder: every tree net of eight or more loads with more than 0.4 ns at a load gets a
+clkbuf_16 for each quadrant of its loads (flow/cts_post.tcl). Eight nets were split, the window
+gate's first net among them::
+
+   [INFO FLW-0978] clknet_4_14_0_pix_clk: 27 loads up to 0.678 ns in 4 quadrants
+   [INFO FLW-0978] clknet_0_u_window.u_window_gate.gclk: 16 loads up to 0.607 ns in 4 quadrants
+
+The split met its aim on the window gate, but 20 pins elsewhere in the tree were still over 0.5 ns
+once the rest of the hook had loaded the nets, and the spread and the hold buffers did not fall.
+Timing repair ended with setup at -0.28 ns on the flow SDC. At ss_100C_1v60 alone the worst path
+runs from ``pix_in_valid`` to ``u_frame_control.write_slot[1]_reg``, a port register that was
+0.47 ns ahead of the mean arrival at the end of the tree step::
+
+   Startpoint: pix_in_valid (input port clocked by pix_clk)
+   Endpoint: u_frame_control.write_slot[1]_reg
+      5.393   17.893   clock network delay (propagated)
+             -0.119   slack (VIOLATED)
+
+Result
+~~~~~~
+
+From scripts/clock_report.tcl on each run's database after the tree step (placement parasitics;
+latency, port registers and tree transition at ss_100C_1v60, clock pins at tt_025C_1v80; the port
+registers now include the scan ports, which is why cts-8 shows a worse figure than its own record
+above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pix_clk latency, mean
+     - port registers over 0.3 ns, worst
+     - tree pins over 0.5 ns, worst
+     - worst clock pin at tt
+     - hold buffers
+     - setup after repair
+     - clock power at ss, tt
+   * - cts-8
+     - 3.92 to 6.90 ns, 5.64 ns
+     - 12, +1.205 ns
+     - 79, 0.602 ns
+     - 0.130 ns
+     - 385
+     - +0.01 ns
+     - 12.6, 15.7 mW
+   * - cts-9a
+     - 6.83 to 9.45 ns, 8.00 ns
+     - 12, +1.444 ns
+     - 0, 0.436 ns
+     - 0.114 ns
+     - 776
+     - -0.61 ns
+     - 15.4, 19.1 mW
+   * - cts-9c
+     - 3.93 to 7.06 ns, 5.73 ns
+     - 5, +0.355 ns
+     - 20, 0.581 ns
+     - 0.113 ns
+     - 414
+     - -0.28 ns
+     - 13.0, 16.2 mW
+
+The worst port register in cts-8 and cts-9c is the scan chain's end flop
+``basis[0].u_basis_conv.operand[548]_reg``, which is late, and the step that moves a late register up
+a level could not move it. The clock-pin step of c0abec7 converged in its second round in cts-9c
+(0.169 ns at ss, 0.113 ns at tt), but in cts-9b 266 pins stayed over 0.17 ns. No run was better than cts-8 on every item without losing setup, so the
+flow keeps the tree of cts-8. The hclk tree was within 0.16 ns of its mean in every run. None of
+these trees was routed, extracted or run through sign-off or make clock-slew, and the transition
+figures are on placement parasitics only. cts-9b was stopped before timing repair.
