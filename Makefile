@@ -13,7 +13,7 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) BASIS_COUNT=$(BASIS_COUNT)
 
-.PHONY: all tech synth basis-counts floorplan place place-reports picture cts clock-report route eco final eco-check signoff clock-slew clock-slew-fault \
+.PHONY: all tech synth basis-counts floorplan place place-reports picture picture-routed cts clock-report route eco final eco-check signoff clock-slew clock-slew-fault \
 	flow-figures flow-check floorplan-check ci-flow ci clean-flow
 
 all: place
@@ -58,6 +58,14 @@ picture: place
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DEF=$(REPORTS)/picture.def \
 		openroad -exit -no_splash -no_init scripts/layout_picture.tcl
 	klayout -zz -rd def_file=$(REPORTS)/picture.def -rd png=runs/placement.png \
+		-rd lefs="$(PLATFORM_LEFS) $(abspath $(wildcard $(TECH)/lef/*.lef))" -r scripts/layout_picture.py
+
+# the routed layout with its clock tree
+picture-routed:
+	mkdir -p $(REPORTS)
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_DEF=$(REPORTS)/picture_routed.def PICTURE_CLOCKS=1 \
+		openroad -exit -no_splash -no_init scripts/layout_picture.tcl
+	klayout -zz -rd def_file=$(REPORTS)/picture_routed.def -rd png=runs/layout.png -rd clocks=1 \
 		-rd lefs="$(PLATFORM_LEFS) $(abspath $(wildcard $(TECH)/lef/*.lef))" -r scripts/layout_picture.py
 
 cts: tech

@@ -1,6 +1,12 @@
 # Usage: klayout -zz -rd def_file=placed.def -rd lefs="tech.lef cells.lef ..." -rd png=out.png -r scripts/layout_picture.py
-# A placement picture: cell and macro outlines, the met5 straps and the pins.
+# A placement picture: cell and macro outlines, the met5 straps and the pins. With -rd clocks=1 the
+# picture of a routed design: cell and macro outlines and the wires of the clock nets.
 import pya
+
+try:
+    clocks
+except NameError:
+    clocks = ""
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -17,11 +23,18 @@ iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current().dup()
     name = properties.source_name or ""
-    properties.visible = name in ("OUTLINE", "met5") or name.endswith(".PIN") and name.startswith(("met2", "met3"))
+    if clocks:
+        properties.visible = name in ("OUTLINE", "met1", "met2", "met3", "met4")
+    else:
+        properties.visible = name in ("OUTLINE", "met5") or name.endswith(".PIN") and name.startswith(("met2", "met3"))
     properties.width = 1
     if name == "OUTLINE":
         properties.frame_color = 0x1f3f9f
         properties.dither_pattern = 1
+    elif clocks:
+        properties.frame_color = 0xd02000
+        properties.fill_color = 0xd02000
+        properties.dither_pattern = 0
     elif name == "met5":
         properties.frame_color = 0xd09000
         properties.fill_color = 0xd09000
