@@ -45,3 +45,42 @@ Fix
 - No antenna repair runs after detailed routing. What the global-route repair leaves goes to the
   repair on the routed database, which routes again every net whose pins changed and every net with
   a pin that routing does not reach, and refuses a result with any open net (runs/eco.rst).
+
+Run 9
+-----
+
+Run 9 (commit 6364cd1, work folder of its own) took the new floorplan through global route. After
+the stage's repair, 706 nets were over the ratio and jumpers brought that to 350, but the diode step
+stopped on a tied SRAM input, whose net the flow keeps from repair::
+
+   [INFO GRT-0302] Inserted 498 jumpers for 376 nets.
+   [INFO GRT-0012] Found 350 antenna violations.
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net net20
+   [INFO ANT-0002] Found 190 net violations.
+
+net20 joins the tie cell u_line_buffer.u_bank0_slice1.u_sram_21 (LO) to din0[14] of its macro. The
+repair now frees the nets into the SRAM pins while it runs and keeps them again afterwards (commit
+5a4da6c). The same repair on run 9's global-route database then ended clean, with no DPL-0036::
+
+   [INFO ANT-0002] Found 190 net violations.
+   [INFO GRT-0015] Inserted 1148 diodes.
+   [INFO GRT-0012] Found 49 antenna violations.
+   [INFO GRT-0302] Inserted 28 jumpers for 26 nets.
+   [INFO GRT-0015] Inserted 106 diodes.
+   [INFO GRT-0012] Found 0 antenna violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - nets over the ratio after the global-route repair
+     - repair stopped by
+   * - grt-8
+     - 355 (GRT-0012, before the stop)
+     - DPL-0036, a diode for an SRAM pin with no site near
+   * - grt-9
+     - 190 (ANT-0002)
+     - ODB-0373, a diode on a kept SRAM pin net
+   * - grt-9, repair run again with the nets freed
+     - 0
+     - none

@@ -17,3 +17,9 @@ cts-8,commit c4bd81a,clock tree,0.01,0.0,0.05,,,,,clock_tree.rst,flow SDC both c
 grt-8,commit c4bd81a,global route,-0.305,-2.03,0.036,0,,,,route.rst,func SDC on global-route parasitics after repair and antenna diodes; 5 slew misses on diode nets
 route-8,commit c4bd81a,detailed route + sign-off,0.275,0.0,0.009,0,0,396110,,signoff_route8.rst,sign-off run before the routed-database repair; func setup at ss and hold at ff on extracted parasitics; 64 open antenna diode nets; shift recovery -0.749 ns
 eco-8,commit c4bd81a,routed repair + sign-off,-0.302,,0.0,0,,,,signoff_eco8.rst,repair on the routed database of route-8; 38 open diode nets; 83 antenna nets; 90 slew pins
+place-9,commit 6364cd1,placement,0.13,0.0,,,,,45.1,antenna.rst,flow SDC at both corners after repair with the 0.15 ns guard band; 483 SRAM input pins buffered at their edges and 85 tie cells moved; north and south rows 34.5 um off the core edge
+cts-9,commit 6364cd1,clock tree,-0.13,,0.05,,,,,antenna.rst,flow SDC both corners after repair and 440 hold buffers; commit c0abec7 balancing (scan ports and 0.17 ns clock pins) run for the first time; worst path pix_in_valid to read_enable_reg
+cts-9a,commit c4bd81a,clock tree,-0.61,-8.48,0.05,,,,,clock_tree.rst,place-8; gate trees counted and levels balanced with branch buffers; 776 hold buffers; read clocks up to 3.0 ns late; dropped
+cts-9c,commit c4bd81a,clock tree,-0.28,-2.97,0.05,,,,,clock_tree.rst,place-8; cts-8 settings with wide tree nets split in quadrants; 414 hold buffers; 20 tree pins over 0.5 ns; not adopted
+grt-9,commit 6364cd1,global route,-0.34,-4.27,0.05,0,,,,antenna.rst,func on global-route parasitics after repair with a 0 ns guard band; antenna repair stopped on a diode for a kept SRAM pin net (ODB-0373) with 190 nets over the ratio; with those nets freed (commit 5a4da6c) the same database repaired to 0 with 1254 diodes
+eco9t,commit 12412a0,routed repair trial,,,,,,,,eco.rst,repair on a copy of route-8 refused by its own check: setup -3.47 ns from a far-moved buffer and 28 open nets from a failed antenna repair
