@@ -53,3 +53,22 @@ DPL-0036 and were never placed. In the second trial the failed antenna repair's 
 taken out as intended, and the removal of far-moved buffers stopped the stage with GRT-0703. The
 new floorplan gives every SRAM input pin a driver at the pin (runs/antenna.rst), which removes the
 slew misses that called for those buffers on route-8.
+
+The third trial (commit e615634) again ended refused, with the failed antenna repair's 210 diodes
+taken out as intended and 13 new buffers moved over 50 um by legalization (among them wire13815 and
+wire13810, which gave setup -3.395 ns)::
+
+   eco setup_wns           0.240       -3.395
+   eco hold_wns            0.009        0.046
+   eco slew                  212           50
+   eco capacitance             2           12
+   eco fanout                 16            2
+   eco antenna                64           25
+   eco open_nets              64           28
+   eco drc                     0            0
+   [ERROR FLW-0986] the repaired database is worse in: setup_wns capacitance open_nets
+
+The 28 nets still open are route-8's own: diodes that its post-route antenna rounds inserted after
+their legalization had failed, which no route can reach. The new flow runs no antenna repair after
+detailed routing. The repair on the routed database is therefore not a way to mend route-8, and the
+check kept it from handing on a worse database three times out of three.
