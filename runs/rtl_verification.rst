@@ -59,3 +59,161 @@ signoff_rtl7, four cores)::
 Lines are covered 731 of 731 and branches 233 of 234 (the ``test_mode`` bypass of ``reset_sync``).
 Mutants are caught 29 of 30 (2 proved equivalent, 3 set aside) and 17 of 20 in control logic (1
 proved equivalent). The same four lost-reset survivors remain, with the argument above.
+
+Collision checks and lost-reset proofs after the freeze
+-------------------------------------------------------
+
+The RTL stays at commit c4bd81a. The bench (commit 18f592d) gained the three collisions of the
+interface manual that it had not tested, folded into existing runs, and the four lost-reset
+survivors were taken to formal proofs (commit 8bedfcf).
+
+.. list-table::
+   :header-rows: 1
+
+   * - collision in the interface manual
+     - run
+     - check
+     - result
+   * - STATUS write 1 to clear and a new event of the same bit in the same cycle
+     - test=crossing
+     - 23 output lines each lose one pixel (ready low for 33 clocks). With IRQ_ENABLE bit 0 set, irq
+       rises one ``hclk`` edge after the overflow bit is set, which shows that edge. A STATUS write of
+       1 is aimed from two edges before it to two edges after it. The bit must read 1 when the write's
+       data phase ends at or before the setting edge, and 0 when it ends later.
+     - pass: the write ended at the setting edge 5 times and after it 8 times
+   * - COMMIT and a frame start close together
+     - test=ahb
+     - COMMIT is written so that a frame start is sampled from 1 ``pix_clk`` edge before to 8 edges
+       after the data phase ends, on 24 x 8 frames whose two candidate settings (gains 40 and 230)
+       differ in at least 20 pixels. Each frame must equal one of the two in full, must use the new
+       settings from the fourth edge on, and PENDING must agree. An unloaded commit must load at the
+       next frame start.
+     - pass: the RTL loads from the third edge on, and frame starts from -1 to 2 edges keep the old
+       settings whole
+   * - FRAME_COUNT wrapping
+     - none
+     - A wrap takes 2^32 frames and the bench does not reach inside the block, so it is proved on
+       ``ahb_regs`` (tests/formal/frame_count.sby, part of ``make formal``): after every ``hclk`` edge
+       FRAME_COUNT is the count before plus one for a reported frame done event, and 0 after
+       0xFFFF_FFFF. Scan is off and ``hresetn`` is released on ``hclk``.
+     - proved by abc pdr in 4 s
+
+Each new check failed once on a bad input, in scratch copies that were not committed (for the
+bench a plusarg chose the fault, in runs built with Verilator at -O0):
+
+* STATUS expected to clear when the write meets the setting edge: 5 errors in test=crossing, one
+  for each meeting.
+* COMMIT required to load from the second edge: 1 error in test=ahb, "frame start 2 edges after
+  COMMIT did not load".
+* the image expected of the new settings computed with every gain 3 lower: 17 errors in test=ahb,
+  "192 pixels sent, matching neither settings", where the frame had loaded.
+
+* FRAME_COUNT expected to step by 2 for each event, in a scratch copy of
+  tests/formal/frame_count.sv: counterexample at step 7.
+
+A fault in the wrap assertion alone (1 expected after 0xFFFF_FFFF) was not refuted: pdr ran for 10
+minutes without a verdict, because no trace from reset reaches 0xFFFF_FFFF in fewer than 2^32
+events. The wrap rests on the step property, which pdr proves for every count.
+
+Lost-reset proofs
+~~~~~~~~~~~~~~~~~
+
+A lost reset, as the mutants check draws it, ties the register's asynchronous reset inactive, so the
+register takes its D input at every clock edge, in reset too. tests/formal/lost_reset.py builds the
+register's unit twice with Yosys, once as written and once with that reset tied off and the
+register starting from any value, joins them in a miter and asks abc for an unbounded proof that no
+output of the unit differs (scorr, then pdr, 30 minutes at most). Every other register starts at 0
+in both copies, the clocks run freely, each reset is held through at least one edge of its own clock,
+and the outputs are compared from then on. The kit's clock gate is modelled as a latch and an AND
+(tests/formal/clock_gate_cell.sv). ``make formal`` runs the proved cases and the FRAME_COUNT proof and
+fails on any other outcome than PASS. ``make formal-fault`` runs the same proof on ``input_open`` of
+``frame_control`` without its reset, which test=resets catches, and passes only on a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - result
+   * - ``u_frame_control.generated_valid``
+     - ``reset_sync`` and ``frame_control``
+     - proved, 663 s (850 latches, 841 after scorr)
+   * - ``u_window.win_line_first``
+     - ``reset_sync``, ``frame_control`` and ``window``
+     - counterexample on the raw output, proved with the output qualified by ``win_valid`` (37 s)
+   * - ``u_ahb_regs.active_enable``
+     - the three reset synchronizers, ``ahb_regs`` and ``frame_control``
+     - undecided after 22 minutes of scorr and pdr, and after pdr alone in two earlier runs
+   * - ``u_coef_interp.row_fraction_q``
+     - ``reset_sync`` and ``coef_interp``, with the coefficient macro cut out so that its inputs are
+       compared and both copies read the same data
+     - undecided, stopped after 13 minutes of scorr and pdr
+
+The counterexample of ``win_line_first`` (24 steps) asserts the pixel reset at the ``pix_clk`` edge at
+which ``frame_control`` drives ``window_line_first`` high. The mutated register takes the 1 at that
+edge and holds it for one clock in reset, while the original reads 0. ``win_valid`` is 0 throughout,
+and every reader of ``win_line_first`` takes it only with ``win_valid``: ``coef_interp`` in ``swap``
+and in the enables of its column and pair clock gates, the limiter in the enable of its stage 4
+clock gate. The unit therefore compares ``win_valid & win_line_first``, and that proof passes. It
+holds for the block as far as that list of readers is complete, which was read from the RTL.
+
+``active_enable`` and ``row_fraction_q`` stay survivors. On its unit ``row_fraction_q`` is not expected
+to prove at all, since the unit's inputs may swap lines before ``settings_settled``. In the block the
+argument from the RTL stands: after a pixel reset the first line swap of the interpolator needs four input lines of a
+frame that starts at ``e4`` or later, while ``settings_settled`` sets the fraction about 18 clocks
+after that frame start. Only a width of a few pixels with lines back to back could swap first. Both
+break the specification, whose pixels are then undefined, so no bench case can check it. For ``active_enable`` the mutated register loads the snapshot's enable while the pixel
+domain is in reset, and ``frame_control`` reads it only with ``running`` set, which cannot happen
+before the load at ``e3`` that gives both copies the same value. Neither argument is a proof.
+
+The first attempts used abc pdr alone. It proved ``generated_valid`` in 237 s but had not converged
+on ``win_line_first`` after 19 minutes (frame 90), and it first reported a false difference on
+``active_enable``, because the register arrays of ``ahb_regs`` were read as memories without an
+initial value. They are now mapped to flops before the start values are set.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``signoff run signoff/lens_deconv.toml --only bench,coverage,mutants --out build/h1_signoff -j 2``
+on commit 8bedfcf (RTL of commit c4bd81a, bench of commit 18f592d)::
+
+   PASS  bench        16 of 16 items passed, 277 s
+   PASS  coverage     3 of 3 items passed, 283 s
+   PASS  mutants      2 of 2 items passed, 657 s
+   figures: bench_pixels_per_clock=1 bench_latency_excess_cycles=18
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - bar
+   * - pixels a clock, workload
+     - 1.0
+     - 1.0 or more
+   * - latency excess, workload
+     - 18 clocks
+     - 24 at most
+   * - simulation of the twelve runs
+     - 13.2 s
+     - 40 s
+   * - RTL lines covered
+     - 731 of 731
+     - 90%
+   * - branches covered
+     - 233 of 234 (the ``test_mode`` bypass of ``reset_sync``)
+     - 90%
+   * - mutants caught, all modules
+     - 29 of 30 (2 proved equivalent, 3 set aside)
+     - 26 of 30
+   * - mutants caught, control logic
+     - 17 of 20 (1 proved equivalent)
+     - 14 of 20
+
+The four survivors are the same lost resets. The sign-off check's own bounded proof still leaves
+``generated_valid`` and ``win_line_first`` undecided, so they count as survivors there although
+``make formal`` proves them on their units.
+
+``make formal`` on the same commit passed in 11 minutes (generated_valid 638 s, win_line_first
+41 s, frame_count 4 s), ``make formal-fault`` passed, and ``make formal`` with
+``LOST_RESET_CASES=input_open`` failed as it must.

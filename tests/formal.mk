@@ -3,7 +3,7 @@ LOST_RESET_CASES := generated_valid win_line_first
 
 .PHONY: formal formal-fault
 
-# every lost-reset register proved unable to change an output of its unit, and FRAME_COUNT's wrap
+# the lost resets proved to change no output of their unit, and FRAME_COUNT's step and wrap
 formal:
 	rm -rf $(FORMAL)
 	mkdir -p $(FORMAL)

@@ -4,8 +4,8 @@
 usage: lost_reset.py CASE WORK_FOLDER
 
 The unit and a copy with the register's asynchronous reset tied inactive are joined in a miter,
-and abc (scorr, then pdr) must prove every output equal. The exit status is 0 when proved, 2 when a counterexample
-was found and 1 for any other outcome (undecided, time-out, tool error).
+and abc (scorr, then pdr) must prove every output equal. The exit status is 0 when proved, 2 when
+a counterexample was found and 1 for any other outcome (undecided, time-out, tool error).
 """
 
 import pathlib

@@ -1,4 +1,5 @@
-// Read again by Yosys's own Verilog frontend for its assumptions, since the RTL is read without assertions.
+// Read again by Yosys's own Verilog frontend for its assumptions, since the RTL is read
+// without assertions.
 module formal_start (
   input  logic pix_clk,
   input  logic pix_rst_n,
