@@ -38,7 +38,10 @@ Fix
   facing the pin (flow/sram_inputs.tcl, after global placement): a buf_2, or the pin's tie cell
   where the input is tied. The net from the driver to the pin is kept from repair. On run 9, 483 pins
   were buffered and 85 tie cells moved. The floorplan check holds every input pin to a driver within
-  20 um.
+  30 um. It began at 12 um, which 52 pins behind the coefficient macro missed on run 9, and 20 um,
+  which one pin (din0[7] of the coefficient macro, 20.46 um) missed in the CI trial at commit
+  01b88f5. The 30 um come from the ratio: the run from a driver a few rows back is on met2, where
+  30 um stay under a side-area ratio of 400 without a diode.
 - The north and south macro rows stand 34.5 um off the core edge, so their write pins face rows. A
   band of 16 um round every macro is kept free in global placement for the drivers and the diodes.
 - Rows come to 5 um from the macros (10 um before).

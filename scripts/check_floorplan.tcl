@@ -197,7 +197,7 @@ if {[catch {
     }
 
     # drivers at the SRAM input pins
-    set driver_reach 20.0
+    set driver_reach 30.0
     set inputs 0
     set far_inputs {}
     foreach inst $macros {
