@@ -47,7 +47,15 @@ set open_before [lsort -unique [lmap pin [open_pins $block] {lindex $pin 0}]]
 remove_fillers
 global_route -start_incremental
 
+# Nets that repair splits have no extracted parasitics, and with none estimated the design repair
+# sized a buf_1 for 0.21 pF on pix_in_valid's net in run 10 (setup -3.12 ns). Design repair therefore
+# works on placement estimates, and timing repair on the extraction read again over them, with new
+# nets estimated.
+estimate_parasitics -placement
 repair_design_helper
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+}
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_DRT)
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
@@ -142,4 +150,12 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# Databases placed up to run 10 named each SRAM pin buffer and its output net alike
+# (sram_in_N), which the written netlist cannot hold, so those nets are renamed.
+foreach net [$block getNets] {
+    if {[regexp {^sram_in_(\d+)$} [$net getName] -> index]} {
+        $net rename sram_pin_$index
+    }
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -53,12 +53,12 @@ foreach inst [$block getInsts] {
         } else {
             set name sram_in_$buffered
             set cell [odb::dbInst_create $block $buffer_master $name]
-            set pin_net [odb::dbNet_create $block $name]
+            set pin_net [odb::dbNet_create $block sram_pin_$buffered]
             $iterm disconnect
             $iterm connect $pin_net
             [$cell findITerm A] connect $net
             [$cell findITerm X] connect $pin_net
-            set_dont_touch [get_nets $name]
+            set_dont_touch [get_nets sram_pin_$buffered]
             incr buffered
         }
         $cell setLocation $x $y
