@@ -248,3 +248,34 @@ a level could not move it. The clock-pin step of c0abec7 converged in its second
 flow keeps the tree of cts-8. The hclk tree was within 0.16 ns of its mean in every run. None of
 these trees was routed, extracted or run through sign-off or make clock-slew, and the transition
 figures are on placement parasitics only. cts-9b was stopped before timing repair.
+
+Run 10
+------
+
+Run 10 built the tree of cts-8 with the balancing of c0abec7 on the new floorplan (make clock-report
+on its 4_cts.odb, placement parasitics; sign-off and make clock-slew on its routed database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10
+   * - pix_clk latency at ss, range and mean
+     - 4.04 to 8.25 ns, 5.61 ns
+   * - port registers over 0.3 ns from the mean at ss (clock report)
+     - 6 of 178, worst +1.092 ns at u_line_buffer.bank0_captured[0][22]_reg
+   * - port skew at ss (sign-off)
+     - 0.750 ns, 2 of 178 over its limit, the same register
+   * - hclk port registers
+     - 0 of 224 over 0.3 ns
+   * - tree pins over 0.5 ns at ss
+     - 28 after the tree (worst 0.666 ns at clkbuf_4_10_0_pix_clk/A); 58 on the routed database (worst 0.601 ns at clkbuf_4_15_0_pix_clk/A, make clock-slew)
+   * - clock pins at tt
+     - 0 of 5,353 over 150 ps (worst 0.114 ns)
+   * - hold buffers after the tree
+     - 395
+
+Sign-off's worst port register is now a line-buffer capture register whose clock is delayed with
+its read clock (on eco-8 it was a scan chain's end flop at 1.31 ns); the clock report does not list
+the other five over 0.3 ns, so whether a scan end is among them was not checked. The clock pins meet sign-off's limit at tt for
+the first time. The transition of the tree's own buffers at ss and the spread of 4.2 ns remain open.

@@ -228,3 +228,33 @@ Not checked
 - The typical corner was not fitted, and the figures were measured at ss_100C_1v60 only.
 - eco-8 was not fitted or measured.
 - Nets with vias and no wire (about 6,000) and the 1,923 clock nets are not in the fit.
+
+Run 10
+------
+
+Run 10 is the first run whose set-up takes the fit. make flow-figures in that run compared the
+global-route estimate of its 5_1_grt.odb with sign-off's ss_100C_1v60 extraction of the same
+netlist (the routed database before the repair on the routed database, matched by net name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route
+     - extracted
+     - target
+     - met
+   * - setup WNS, func at ss_100C_1v60 (ns)
+     - -0.076
+     - -0.332
+     - within 0.3 ns
+     - yes (0.256)
+   * - nets over 300 um with wire delay within 10%
+     - 456 of 1,289
+     -
+     - 90%
+     - no (35.4%)
+
+The wire-delay figure rose from 26.6% (route-8, set-up before the fit) to 35.4%, and stays far from
+90% for the reasons above: coupling that depends on each net's neighbours and OpenRCX's placement of
+coupling capacitance at one end of a straight wire. That miss stands in signoff/pending.

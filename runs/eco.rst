@@ -72,3 +72,39 @@ The 28 nets still open are route-8's own: diodes that its post-route antenna rou
 their legalization had failed, which no route can reach. The new flow runs no antenna repair after
 detailed routing. The repair on the routed database is therefore not a way to mend route-8, and the
 check kept it from handing on a worse database three times out of three.
+
+Run 10
+------
+
+In run 10 the routed database had setup -0.587 ns and hold -0.015 ns on the extraction, 90 slew,
+5 capacitance and 16 fanout misses and 59 nets over the antenna ratio, with no open net and no router
+violation. The repair of commit 01b88f5 was refused::
+
+   eco setup_wns          -0.587       -3.121
+   eco capacitance             5           11
+   [ERROR FLW-0986] the repaired database is worse in: setup_wns capacitance
+
+No buffer had been moved far this time. Design repair ran on the extraction, where every net that it
+splits has no parasitics at all, so it sized a buf_1 for 0.21 pF on pix_in_valid's net (3.87 ns of
+slew, setup -3.121 ns). make final went on to the finish with the routed database as it was, and
+run 10's sign-off ran on that.
+
+Design repair now works on placement estimates and timing repair on the extraction read again over
+them, with new nets estimated (commit 3318e45). Run again on a copy of run 10's routed database
+(work folder eco10, 6 threads), the repair was taken::
+
+   eco setup_wns          -0.587        0.263
+   eco setup_tns          -9.045        0.000
+   eco hold_wns           -0.015        0.051
+   eco slew                   90           69
+   eco capacitance             5            5
+   eco fanout                 16            0
+   eco antenna                59            4
+   eco open_nets               0            0
+   eco drc                     0            0
+   [INFO FLW-0987] repaired database taken
+
+It inserted 30 buffers in 21 nets, 19 hold buffers and 82 diodes, changed 340 cells and routed
+324 nets again; the detailed route took 13 passes to 0 violations. The slew misses that remain are
+the ones that the placement estimate does not see (6 found against 90 on the extraction). That
+database, eco-10, was finished and signed off (runs/signoff_run10.rst).

@@ -60,3 +60,47 @@ Bands
    * - detailed route
      - 0.05
      - the repair on the routed database times the kit's extraction as sign-off does; the band covers the difference between the two tools' delay calculation
+
+Final run
+---------
+
+Run 10 (``make signoff`` from a clean checkout of commit 01b88f5, after the bands were committed in
+e39bc9a and 5c25b63) drifted past every band. Its figures are those of make flow-figures in that run
+(func at ss_100C_1v60, detailed route on sign-off's extraction before the repair on the routed
+database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - loss to the routed design (ns)
+     - band (ns)
+     - within
+   * - placement
+     - +0.151
+     - 0.483
+     - 0.15
+     - no
+   * - post-tree
+     - +0.285
+     - 0.617
+     - 0.05
+     - no
+   * - global route
+     - -0.076
+     - 0.256
+     - 0.00
+     - no
+   * - detailed route
+     - -0.332
+     -
+     - 0.05
+     - the repair on the routed database reached +0.263 ns in the flow's SDC (eco-10)
+
+Run 8 gained 0.58 ns from global route to extraction; run 10 lost 0.26 ns. Two things changed
+between them. The set-up now takes the fitted wire RC, whose fast-corner capacitance is 16 to 30%
+higher, and the worst path is now the pixel input into the line-buffer read enables, whose net the
+detailed router ran with 3.5 ns of slew at _58579_/A (sign-off of run 10) where global route
+estimated a normal wire. One run with the new floorplan does not give a band. The bands stay as
+committed, and the final run's drift is recorded here as a miss of each band.

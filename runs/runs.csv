@@ -23,3 +23,8 @@ cts-9a,commit c4bd81a,clock tree,-0.61,-8.48,0.05,,,,,clock_tree.rst,place-8; ga
 cts-9c,commit c4bd81a,clock tree,-0.28,-2.97,0.05,,,,,clock_tree.rst,place-8; cts-8 settings with wide tree nets split in quadrants; 414 hold buffers; 20 tree pins over 0.5 ns; not adopted
 grt-9,commit 6364cd1,global route,-0.34,-4.27,0.05,0,,,,antenna.rst,func on global-route parasitics after repair with a 0 ns guard band; antenna repair stopped on a diode for a kept SRAM pin net (ODB-0373) with 190 nets over the ratio; with those nets freed (commit 5a4da6c) the same database repaired to 0 with 1254 diodes
 eco9t,commit 12412a0,routed repair trial,,,,,,,,eco.rst,repair on a copy of route-8 refused by its own check: setup -3.47 ns from a far-moved buffer and 28 open nets from a failed antenna repair
+place-10,commit 01b88f5,placement,0.151,0.0,-0.029,,,,45.1,signoff_run10.rst,make signoff from a clean checkout; func at ss with ideal clocks (make flow-figures); 483 SRAM input pins buffered and 85 tie cells moved
+cts-10,commit 01b88f5,clock tree,0.285,0.0,0.171,,,,,signoff_run10.rst,func at ss after repair to the 0.05 ns band; 395 hold buffers; pix_clk 4.04 to 8.25 ns at ss (mean 5.61); 28 tree pins over 0.5 ns at ss; clock pins 0.114 ns at tt
+grt-10,commit 01b88f5,global route,-0.076,-0.176,-0.530,0,,,,signoff_run10.rst,func on global-route parasitics; antenna repair ended at 0 nets; hold miss on a scan path between capture registers of two banks made after the stage's hold repair
+route-10,commit 01b88f5,detailed route + sign-off,-0.584,,-0.018,0,0,401982,,signoff_run10.rst,SIGNOFF FAIL; 0 open nets and LVS matched; 59 antenna nets; 90 slew pins; seven checks could not read the netlist (sram_in_N named twice); repair on the routed database refused
+eco-10,commit 3318e45,routed repair + sign-off,,,,0,,,,signoff_run10.rst,repair on route-10 taken by its check: setup +0.263 and hold +0.051 in the flow SDC on the kit's extraction; 69 slew pins; 4 antenna nets; 0 open nets
