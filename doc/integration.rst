@@ -3,7 +3,7 @@ lens_deconv integration manual
 
 ``lens_deconv`` is delivered to the chip as a hard block on sky130_fd_sc_hd. It is a rectangle of 3238.26 x 2158.84 um with its signal pins on the die edge on met2 and met3, its own routing on met1 to met4, and its supply straps on met5 on the chip's strap tracks. It contains ten SRAM macros, eight scan chains and two clock trees, one for ``pix_clk`` and one for ``hclk``. What is seen at its ports and registers is specified in the lens_deconv interface manual, and its structure in the lens_deconv plan.
 
-The block is not signed off (see the README). The views are built from the routed database of run route-8, the best routed database for timing, and every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
+The block is not signed off (see the README). The views are those that ``make views`` built inside route-10, the final run (``make signoff`` from a clean checkout of commit 01b88f5), from its routed database. The repair on that routed database was refused by its own check, so the views carry the database as routed. The sign-off of route-10 misses setup at ss_100C_1v60 by 0.584 ns. Every figure in this manual names the run it comes from. The sign-off of route-10 could not run its power and IR-drop checks, so those figures are still those of route-8 and eco-8 (see Supply grid). Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
 
 Views
 -----
@@ -41,16 +41,16 @@ Views
      - the signal pins by side, from the abstract
      -
 
-The GDS is copied, not rewritten. The flow merges the SRAM GDS files, which define the same leaf cells, so ten shared leaf cells (bitcells, sense amplifiers, write drivers, decoder gates and flops) carry their shapes twice. The geometry is unchanged, and DRC found no marker on it in sign-off run route-8 (density was not checked).
+The GDS is copied, not rewritten. The flow merges the SRAM GDS files, which define the same leaf cells, so ten shared leaf cells (bitcells, sense amplifiers, write drivers, decoder gates and flops) carry their shapes twice (checked on the GDS of route-10). The geometry is unchanged, and DRC found no marker on it in the sign-off of route-10 (density was not checked).
 
 The extraction runs in one session a corner with the kit's OpenRCX rules for that corner (max, nominal, min) and the contact resistances of the kit's own extraction deck.
 
-The timing models are written by ``write_timing_model``, one OpenROAD session a corner with only that corner's Liberty and SPEF loaded, from constraints/func.sdc without its ``set_driving_cell`` line (a driving cell would be counted into every arc from a clock port). The SRAMs take their typical view at every corner, as in sign-off. ``make views`` on route-8 took 1 minute 53 seconds with three jobs (``make -j 3``) and 5 minutes 47 seconds without, on a machine shared with other flow runs. The same target also builds on the repaired database of eco-8 (build/eco8).
+The timing models are written by ``write_timing_model``, one OpenROAD session a corner with only that corner's Liberty and SPEF loaded, from constraints/func.sdc without its ``set_driving_cell`` line (a driving cell would be counted into every arc from a clock port). The SRAMs take their typical view at every corner, as in sign-off. In route-10 ``make views`` ran one job at a time and took about 4 minutes. The make log does not time the target, so this is read from the times of the files that it wrote. On route-8 it took 1 minute 53 seconds with three jobs (``make -j 3``) and 5 minutes 47 seconds without, on a machine shared with other flow runs. The same target also builds on the repaired database of eco-8 (build/eco8).
 
 Outline and pins
 ----------------
 
-The block is placed in R0, as the pin sides below assume. MY keeps the supply straps on their tracks but exchanges the west and east pins, and MX or R180 moves the straps off the chip's tracks (see Supply grid). The pins below are those of the abstract of route-8 (pins.txt). Spans are the pin centres along the edge, from the block's origin.
+The block is placed in R0, as the pin sides below assume. MY keeps the supply straps on their tracks but exchanges the west and east pins, and MX or R180 moves the straps off the chip's tracks (see Supply grid). The pins below are those of the abstract of route-10 (pins.txt). Spans are the pin centres along the edge, from the block's origin.
 
 .. list-table::
    :header-rows: 1
@@ -66,25 +66,25 @@ The block is placed in R0, as the pin sides below assume. MY keeps the supply st
      - ``pix_clk``, ``pix_rst_n``, ``pix_in_valid``, ``pix_in_data[11:0]``, ``pix_in_frame_start``, ``pix_in_line_start``
      - 17
      - met3
-     - y 1285.54 to 1709.86
+     - y 1285.54 to 1675.86
    * - east
      - pixel output
      - ``pix_out_valid``, ``pix_out_data[11:0]``, ``pix_out_frame_start``, ``pix_out_line_start``, ``pix_out_ready``
      - 16
      - met3
-     - y 491.30 to 763.30
+     - y 491.30 to 823.14
    * - south
      - AHB-Lite slave, ``hclk``, ``hresetn``, ``irq``
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
      - 89
      - met2
-     - x 2388.55 to 2663.63
+     - x 2388.55 to 2658.11
    * - north
      - test
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met2
-     - x 777.63 to 3051.87
+     - x 773.03 to 3051.87
 
 The pixel input pins face the mouth of the first line-buffer channel, the outputs lie above the coefficient macro, and the bus pins lie under it. The chip's frame-store writer sits across the die from the east edge, and its wires are budgeted in the output delays below.
 
@@ -119,9 +119,13 @@ The supplies are ``VDD`` and ``VSS`` at 1.8 V nominal. Inside the block the grid
      - 90 k um (90 to 2070)
      - 23
 
-Every strap runs from x = 0 to x = 3238.26 um and is a pin of its net in the abstract. The chip's met5 straps (3.2 um, ``VDD`` and ``VSS`` alternating, each net every 90 um) must lie on these centre lines, which is the case when the block's origin sits on a multiple of 90 um in y of the chip's strap grid, with the chip's ``VDD`` straps on odd multiples of 45 um. The chip's straps join the block's at the west and east edges. These strap ends are the feed points of the block's IR-drop analysis, so at least the straps at both edges must be driven by the chip.
+The straps are those of the abstract of route-10. Every strap runs from x = 0 to x = 3238.26 um and is a pin of its net in the abstract. The chip's met5 straps (3.2 um, ``VDD`` and ``VSS`` alternating, each net every 90 um) must lie on these centre lines, which is the case when the block's origin sits on a multiple of 90 um in y of the chip's strap grid, with the chip's ``VDD`` straps on odd multiples of 45 um. The chip's straps join the block's at the west and east edges. These strap ends are the feed points of the block's IR-drop analysis, so at least the straps at both edges must be driven by the chip.
+
+The abstract of route-10 also has two short rows of ``VSS`` met5 stripes inside the outline, centred at y = 35.7 and 2102.9 um and running from x = 10.12 to 2250.8 um in four pieces each. They were not in route-8. They reach neither edge, lie off the chip's strap tracks and need no connection from the chip, and the keep-out covers them.
 
 The requirements allow 2% static drop on each rail for the block's own share. The block uses 0.72% (12.97 mV) at tt_025C_1v80 with the workload's activity, 7 mW for each line-buffer SRAM and 1 mW for the coefficient SRAM, fed at the strap ends (sign-off runs route-8 and eco-8, the same figure in both). The block's power in that analysis is 144.9 mW, of which 106.5 mW are the SRAMs. The chip's drop up to the block's edges adds to this and must stay within the remaining 1.28%.
+
+Route-10 has no figure for either. Its sign-off could not run the power and IR-drop checks, because Yosys stopped on the written netlist, in which each SRAM pin buffer and its output net had the same name (``sram_in_N``). The drop of route-10 was therefore not measured, and the figures above are route-8's.
 
 Clocks
 ------
@@ -175,7 +179,7 @@ The order in which the two are released is free. When both are applied, ``hreset
 Port budgets
 ------------
 
-Every port is timed in the block against the mean clock arrival over the registers of its clock, not against the clock at the clock pin. The budgets below are the delays outside the block, from that mean arrival, as written in constraints/func.sdc. The registers on port paths lie within 0.27 ns of the mean at ss_100C_1v60 (run cts-8), except the first and last flops of the scan chains (see Test).
+Every port is timed in the block against the mean clock arrival over the registers of its clock, not against the clock at the clock pin. The budgets below are the delays outside the block, from that mean arrival, as written in constraints/func.sdc. On route-10 the ``pix_clk`` registers on port paths lie within 0.28 ns of the mean at ss_100C_1v60, and the ``hclk`` ones within 0.22 ns, except two ends of scan chains (see Test). These offsets were measured by scripts/clock_report.tcl on the routed database with the views' extraction at that corner.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +239,7 @@ sdc/lens_deconv_func.sdc and sdc/lens_deconv_shift.sdc are generated from the bl
 
 They leave out the block's own on-chip variation, the SRAM derates, the transition and fanout limits, and the driving cell and load, because the chip sets its own and the block's are already in the models. ``set_propagated_clock`` is left to the chip as well. The reference pin that the block's SDC uses for the mean arrival is an internal pin and cannot appear in a chip constraint, so the budgets are moved to the clock pin as above. The sign-off of the block keeps using constraints/func.sdc and constraints/shift.sdc.
 
-On route-8 the ``func`` file holds, for example, ``set_input_delay -max 10.200`` on the pixel inputs (5.0 + 5.200), ``set_output_delay -max 2.900`` on the pixel outputs (8.1 - 5.200) and ``set_output_delay -min -1.914`` on them (0.0 - 1.914).
+On route-10 the ``func`` file holds, for example, ``set_input_delay -max 10.040`` on the pixel inputs (5.0 + 5.040), ``set_output_delay -max 3.060`` on the pixel outputs (8.1 - 5.040) and ``set_output_delay -min -1.873`` on them (0.0 - 1.873).
 
 Timing models
 -------------
@@ -244,7 +248,7 @@ The models describe the ``func`` mode. Inputs carry ``setup_rising`` and ``hold_
 
 The models include the block's 5% variation and the SRAMs' 10%, so the chip should not derate the model's arcs again. Three limits of the models must be known at the chip:
 
-- They take the block's clock tree at its late arrival for setup and hold alike. Against flat timing with the block's variation, an input's setup check therefore reads too small. At ss_100C_1v60 on route-8, ``pix_in_valid`` has a setup of 0.77 ns in the model and needs 1.32 ns in flat timing of the same paths. Hold at the inputs reads pessimistic for the same reason.
+- They take the block's clock tree at its late arrival for setup and hold alike. Against flat timing with the block's variation, an input's setup check therefore reads too small. At ss_100C_1v60 on route-10, ``pix_in_valid`` has a setup of 1.74 ns in the model (falling data) and needs 2.30 ns in flat timing of the same paths, with the model's SDC on the routed database and the views' extraction. Hold at the inputs reads pessimistic for the same reason.
 - Each arc has one value, the late one, so the clock-to-output arcs give the chip's hold checks the slowest delay of the corner.
 - Every figure that passes through an SRAM rests on its typical view.
 
@@ -253,14 +257,14 @@ The chip's sign-off timing must therefore read the block flat, from lens_deconv.
 Test
 ----
 
-Full scan uses eight chains. Chains 0 to 6 hold the ``pix_clk`` flops (685 to 687 flops each) and chain 7 the 432 ``hclk`` flops, so no chain changes clock. ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains were stitched by placement, and the scan shift simulation passes through every chain on the final netlist of eco-8 (make scan-sim).
+Full scan uses eight chains. Chains 0 to 6 hold the 4803 ``pix_clk`` flops (687 in chain 0 and 686 in each of the others) and chain 7 the 432 ``hclk`` flops, so no chain changes clock (route-10). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains were stitched by placement. The scan shift simulation passes through every chain on the final netlist of eco-8 (make scan-sim). On route-10 the target traced the chains on the routed database but could not compile the netlist, for the same naming fault that stopped the power check, so the chains of route-10 were not simulated.
 
-The first and last flops of the ``pix_clk`` chains are clocked up to 1.31 ns from their clock's mean arrival at ss_100C_1v60 (sign-off run eco-8), outside the 0.3 ns that the block holds its port registers to. This is an open item of the block. The ``shift`` mode meets setup and hold at every corner in the same run.
+On route-10 two ends of ``pix_clk`` chains are clocked well after their clock's mean arrival at ss_100C_1v60. The first flop of chain 0 (``u_line_buffer.bank0_captured[0][22]_reg``) is 0.75 ns late and the last flop of chain 2 (``basis[0].u_basis_conv.win[168]_reg``) 0.60 ns late. Both are outside the 0.3 ns that the block holds its port registers to, and sign-off reports both over its 0.5 ns limit on port skew. This is an open item of the block. The ``shift`` mode of route-10 meets setup at every corner and hold at ss_100C_1v60 and tt_025C_1v80. At ff_n40C_1v95 it misses hold by 0.018 ns from ``scan_in[5]`` into the first flop of chain 5 (``u_limiter.neighbour_4[0][25]_reg``), the same path that misses in ``func``.
 
 Figures
 -------
 
-Made by ``make views`` with ``VIEWS_ODB`` set to the final database of route-8 (build/flow), the ``func`` SDC without its driving cell and this run's own extraction. The setup slack is larger than sign-off's (+0.275 ns at ss_100C_1v60), because no driving cell delays the inputs. Hold equals sign-off's at every corner.
+Made by ``make views`` inside route-10 on its final database (build/flow), with the ``func`` SDC without its driving cell and the views' own extraction. The sign-off rows come from the sign-off of route-10 on the same database, with the driving cell and sign-off's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -270,25 +274,35 @@ Made by ``make views`` with ``VIEWS_ODB`` set to the final database of route-8 (
      - tt_025C_1v80
      - ff_n40C_1v95
    * - mean clock arrival, ``pix_clk``
-     - 5.200 ns
-     - 2.896 ns
-     - 1.914 ns
+     - 5.040 ns
+     - 2.819 ns
+     - 1.873 ns
    * - mean clock arrival, ``hclk``
-     - 1.958 ns
-     - 1.084 ns
-     - 0.729 ns
+     - 2.086 ns
+     - 1.154 ns
+     - 0.774 ns
    * - setup slack, ``func``
-     - +0.371 ns
-     - +2.103 ns
-     - +2.551 ns
+     - -0.444 ns
+     - +1.872 ns
+     - +2.414 ns
    * - hold slack, ``func``
-     - +0.189 ns
-     - +0.054 ns
-     - +0.009 ns
+     - -0.193 ns
+     - -0.158 ns
+     - -0.126 ns
+   * - setup slack, ``func``, sign-off
+     - -0.584 ns
+     - +2.140 ns
+     - +2.839 ns
+   * - hold slack, ``func``, sign-off
+     - +0.127 ns
+     - +0.021 ns
+     - -0.018 ns
 
-Route-8 has 64 signal nets that are open at antenna diodes (sign-off run route-8). Their SPEF entries are partial, and the models were written with them as they are.
+The port SDC takes the ss_100C_1v60 and ff_n40C_1v95 arrivals of the first two rows. At ss_100C_1v60 setup misses in both sessions on the same path, from ``pix_in_valid`` to ``u_line_buffer.u_bank0_slice0.read_enable_reg``, by less in the views because no driving cell delays the inputs. At tt_025C_1v80 and ff_n40C_1v95 the worst setup in the views' session is the 12.5 ns bound from ``hresetn`` to the reset synchronizer ``u_hresetn_pix``, which sign-off reports as recovery (+1.752 and +2.336 ns) and not in its setup row. Hold misses in the views at every corner on one path, from ``scan_in[5]`` to ``u_limiter.neighbour_4[0][25]_reg``, the path that is worst in sign-off too. Without a driving cell the scan input arrives earlier. The chip's driver on ``scan_in[5]`` must give back that hold time. Sign-off, with its ``sky130_fd_sc_hd__buf_2`` driving cell and its own extraction, has this path 0.32 ns better at ss_100C_1v60 and 0.11 ns better at ff_n40C_1v95, and still misses by 0.018 ns at ff_n40C_1v95.
+
+Route-10 has no open net. Sign-off finds none of its 51,204 signal nets open and its LVS matches, and every loaded net of the views' SPEF is annotated in full. Sign-off does find 59 nets over the antenna ratio, all at standard-cell inputs (for example ``_01348_`` on met1 at ``place10572/A``, ratio 645 against 400). The views carry them as routed.
 
 What was not run
 ----------------
 
-No chip top has read these views. The abstract was not placed in a chip floorplan, the models and the constraints were not read by a chip's timing, and no flat timing across the chip was run. The GDS was not checked again apart from its SRAM content, and the netlist with supply pins was not compared with the layout here (sign-off's LVS of eco-8 reports the 38 open nets at antenna diodes). The model against flat timing was compared for ``pix_in_valid`` at ss_100C_1v60 only.
+No chip top has read these views. The abstract was not placed in a chip floorplan, the models and the constraints were not read by a chip's timing, and no flat timing across the chip was run. The GDS was not checked again apart from its SRAM content, and the netlist with supply pins was not compared with the layout here. Sign-off's LVS of route-10 compared 487,370 instances, the count of that netlist, with the SRAMs as black boxes. The model against flat timing was compared for ``pix_in_valid`` at ss_100C_1v60 only. On route-10 the power and IR-drop checks and the scan shift simulation could not read the netlist, so their figures are those of route-8 and eco-8.
