@@ -5,6 +5,10 @@
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set clocks_only [info exists ::env(PICTURE_CLOCKS)]
+
+# cells on nets kept from repair cannot be deleted (ODB-0372), and this copy is only drawn
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match *tapvpwrvgnd* $master]
