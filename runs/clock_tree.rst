@@ -275,7 +275,9 @@ on its 4_cts.odb, placement parasitics; sign-off and make clock-slew on its rout
    * - hold buffers after the tree
      - 395
 
-Sign-off's worst port register is now a line-buffer capture register whose clock is delayed with
-its read clock (on eco-8 it was a scan chain's end flop at 1.31 ns); the clock report does not list
-the other five over 0.3 ns, so whether a scan end is among them was not checked. The clock pins meet sign-off's limit at tt for
+Sign-off's worst port register, u_line_buffer.bank0_captured[0][22]_reg, is the first flop of scan
+chain 0, a line-buffer capture register clocked with its delayed read clock. scripts/clock_report.tcl
+on run 10's routed database puts it 0.75 ns after the mean and the last flop of chain 2 0.60 ns after
+it; every other port register is within 0.28 ns (pix_clk) and 0.22 ns (hclk). Why the balancing
+left these two late was not traced. The clock pins meet sign-off's limit at tt for
 the first time. The transition of the tree's own buffers at ss and the spread of 4.2 ns remain open.
