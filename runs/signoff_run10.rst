@@ -82,3 +82,29 @@ worst 0.601 ns at clkbuf_4_15_0_pix_clk/A; none at tt and ff); flow figures: glo
 0.256 ns of extraction (met), wire delay of nets over 300 um 456 of 1,289 within 10% (35.4%, missed);
 floorplan check FAIL at that commit's 20 um (din0[7] of the coefficient macro at 20.46 um, within the
 30 um of commit 1e44547); make views built every view; the repair's own check failed (refused).
+
+eco-10
+------
+
+eco-10 is run 10's routed database after the repair of commit 3318e45 (runs/eco.rst), finished to
+GDS in the same work folder and signed off with ``signoff run signoff/lens_deconv.toml -D
+flow=build/eco10`` (pending list of run 10's commit)::
+
+   SIGNOFF FAIL lens_deconv (not signed off): 22 passed; failed: routing, lvs, parasitics, slack,
+   record; open: antenna, clocks, electrical
+
+- routing, lvs, parasitics and slack failed only on their pending rows, which no longer hold. With
+  the rows taken out (commit c5f613e), ``--only parasitics,slack,routing,antenna,electrical,clocks``
+  passed parasitics, slack (45 of 45) and routing; lvs was not run again.
+- record failed because runs/signoff.csv holds the figures of run 10, the recorded clean run.
+- slack: setup +0.343 ns at ss, +1.752 ns at tt, +2.336 ns at ff in func; hold +0.051 ns at ff in
+  func and shift.
+- drc 3 of 3, ir 0.72% on VDD (13.0 mV) and 0.56% on VSS, power 145.8 mW, cell area 402,710 um2,
+  equiv, rtl, structure, crossings and gatesim (24 of 24) all passed.
+- antenna: 4 nets. electrical: 69 slew pins at ss (worst ANTENNA_1468/DIODE 1.705 ns), 16 at tt, 5 SRAM
+  read-data pins over capacitance. clocks: port skew 0.780 ns (u_line_buffer.bank0_captured[0][22]_reg).
+
+Own checks on eco-10: scan shift simulation PASS (8 chains, 5,235 flops); floorplan check PASS (0
+findings at 30 um); clock-tree transition FAIL (57 tree pins over 0.5 ns at ss, worst 0.599 ns at
+clkbuf_4_15_0_pix_clk/A, none at tt and ff); make views built every view (VIEWS_ODB of eco-10). The
+four-state reset simulation runs on the synthesized netlist, the same as run 10's (PASS).
