@@ -4,40 +4,46 @@
 # directly ahead of it in its chain, so that the stage still feeds nothing but that flop and no chain
 # ends on it. The pixel flops are cut into seven slices by x with equal counts, and each chain runs
 # down the west half of its slice and back up the east half, so it starts and ends near the test
-# pins on the north edge.
+# pins on the north edge. The first and last flop of each chain are port registers, whose clock
+# arrival the port budgets hold near the mean; the balancing after the tree can move only registers
+# on the free branches, so no chain starts or ends on a flop behind a clock gate (the line-buffer
+# capture registers among them): the nearest free unit in the chain's order is moved to each end.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pixel_chains 7
 set chain_clocks [dict create pix_clk {0 1 2 3 4 5 6} hclk {7}]
 
-proc flop_clock {iterm depth} {
+# the clock port that reaches a clock pin, and whether a clock gate lies on the way
+proc flop_clock {iterm depth {gated 0}} {
     set net [$iterm getNet]
     if {$net eq "NULL" || $depth > 16} {
-        return ""
+        return [list "" $gated]
     }
     foreach bterm [$net getBTerms] {
-        return [$bterm getName]
+        return [list [$bterm getName] $gated]
     }
     foreach driver [$net getITerms] {
         if {![$driver isOutputSignal]} continue
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match *sdlclkp* $master]} {
-            return [flop_clock [$inst findITerm CLK] [expr {$depth + 1}]]
+            return [flop_clock [$inst findITerm CLK] [expr {$depth + 1}] 1]
         }
         if {[regexp {__(clk)?(buf|inv)_} $master]} {
-            return [flop_clock [$inst findITerm A] [expr {$depth + 1}]]
+            return [flop_clock [$inst findITerm A] [expr {$depth + 1}] $gated]
         }
     }
-    return ""
+    return [list "" $gated]
 }
 
 # flops and their domains
 set flops {}
 set domain [dict create]
+set gated [dict create]
 foreach inst [$block getInsts] {
     if {![string match *__sdf* [[$inst getMaster] getName]]} continue
-    set clock [flop_clock [$inst findITerm CLK] 0]
+    lassign [flop_clock [$inst findITerm CLK] 0] clock behind_gate
+    dict set gated [$inst getName] $behind_gate
     if {![dict exists $chain_clocks $clock]} {
         utl::error FLW 940 "[$inst getName] is clocked by '$clock', which has no chain"
     }
@@ -115,6 +121,19 @@ proc u_turn {units dbu} {
     return [lmap entry [concat $west $east] {lindex $entry 2}]
 }
 
+# chain ends
+proc can_start {unit} {
+    return [expr {![dict get $::scan_gated [[lindex $unit 0] getName]]}]
+}
+proc can_end {unit} {
+    set flop [lindex $unit end]
+    if {[dict get $::scan_gated [$flop getName]]} {
+        return 0
+    }
+    return [expr {[llength [[[$flop findITerm Q] getNet] getBTerms]] == 0}]
+}
+set ::scan_gated $gated
+
 # chain order
 set chains [dict create]
 set pixel_units [lsort -real -index 0 [lmap unit [dict get $units pix_clk] {list [lindex [unit_place $unit $dbu] 0] $unit}]]
@@ -147,13 +166,26 @@ dict for {chain order} $chains {
     if {[llength $sequence] == 0} {
         utl::error FLW 941 "scan chain $chain has no flops"
     }
-    # the output port takes the last Q net, so the chain may not end on a flop that drives a port
-    for {set turn 0} {$turn < [llength $order]} {incr turn} {
-        set last_net [[[lindex $sequence end] findITerm Q] getNet]
-        if {[llength [$last_net getBTerms]] == 0} break
-        set order [concat [lrange $order end end] [lrange $order 0 end-1]]
-        set sequence [concat {*}$order]
+    # ends: the chain starts on a free flop, and ends on a free flop that drives no port (the output
+    # port takes the last Q net)
+    set first [lsearch -exact [lmap unit $order {can_start $unit}] 1]
+    if {$first < 0} {
+        utl::error FLW 944 "scan chain $chain has no flop on a free clock branch to start on"
     }
+    set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
+    set ends [lmap unit $order {can_end $unit}]
+    set last -1
+    for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+        if {[lindex $ends $index]} {
+            set last $index
+            break
+        }
+    }
+    if {$last < 0} {
+        utl::error FLW 945 "scan chain $chain has no flop on a free clock branch to end on"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    set sequence [concat {*}$order]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
 

@@ -281,3 +281,31 @@ on run 10's routed database puts it 0.75 ns after the mean and the last flop of 
 it; every other port register is within 0.28 ns (pix_clk) and 0.22 ns (hclk). Why the balancing
 left these two late was not traced. The clock pins meet sign-off's limit at tt for
 the first time. The transition of the tree's own buffers at ss and the spread of 4.2 ns remain open.
+
+Scan chain ends on free registers (cts-11s)
+-------------------------------------------
+
+The two late port registers of run 10 are both scan-chain ends behind a clock gate: the balancing
+moves a late register up past its leaf buffer, but not past a clock gate, and a line-buffer capture
+register is delayed with its read clock on purpose. The tree step of run 10 ended with the pix_clk
+port registers at -0.276 to +0.723 ns of the mean (FLW-0971), and the clean run of d065b26 repeated
+that to the picosecond. flow/scan_stitch.tcl now starts and ends every chain on a flop with no clock
+gate between it and the clock port, and so one that the balancing can delay or move up: the nearest
+such run of flops in the chain's order is moved to each end (FLW-0944 and FLW-0945 stop the stage if
+a chain has none).
+
+Run cts-11s placed and built the tree from run 10's floorplan with the new stitching (work folder
+wA, 4 threads). The new chain ends are clock-gate enable registers, coefficient weights and frame
+control registers; chains 1 to 6 now start and end 400 to 600 um south of their old ends. From the
+tree step's log and scripts/clock_report.tcl on its 4_cts.odb (placement parasitics)::
+
+   [INFO FLW-0971] pix_clk registers from -0.146 to +0.047 ns of the mean at the slow corner
+   pix_clk port registers 177, 0 over 0.3 ns from the mean, worst -0.220 ns at u_frame_control.token_frame_first_reg/CLK
+   hclk port registers 224, 0 over 0.3 ns from the mean, worst +0.145 ns at hrdata[26]_reg/CLK
+   clock tree pins 10008, 50 over 0.5 ns, worst transition 0.665 ns at clkbuf_4_12_0_pix_clk/A
+   clock pins 5353, 0 over 0.150 ns, worst transition 0.112 ns at basis[0].u_basis_conv.low_part[0]_reg/CLK
+
+Timing repair ended at +0.01 ns setup and +0.05 ns hold on the flow SDC, with 561 hold buffers
+against run 10's 395; the thread count differs from run 10's (4 against 8), so placement differs
+too and the hold-buffer count is not the stitching's alone. The tree's own transition at ss is
+unchanged by this and stays open.

@@ -28,3 +28,4 @@ cts-10,commit 01b88f5,clock tree,0.285,0.0,0.171,,,,,signoff_run10.rst,func at s
 grt-10,commit 01b88f5,global route,-0.076,-0.176,-0.530,0,,,,signoff_run10.rst,func on global-route parasitics; antenna repair ended at 0 nets; hold miss on a scan path between capture registers of two banks made after the stage's hold repair
 route-10,commit 01b88f5,detailed route + sign-off,-0.584,,-0.018,0,0,401982,,signoff_run10.rst,SIGNOFF FAIL; 0 open nets and LVS matched; 59 antenna nets; 90 slew pins; seven checks could not read the netlist (sram_in_N named twice); repair on the routed database refused
 eco-10,commit 3318e45,routed repair + sign-off,,,,0,,,,signoff_run10.rst,repair on route-10 taken by its check: setup +0.263 and hold +0.051 in the flow SDC on the kit's extraction; 69 slew pins; 4 antenna nets; 0 open nets
+cts-11s,commit d065b26 with the scan ends of the next commit,clock tree,0.01,,0.05,,,,,clock_tree.rst,run 10's floorplan placed again at 4 threads with chains started and ended on free registers; pix_clk port registers -0.146 to +0.047 ns of the mean after balancing (run 10: +0.723); 561 hold buffers; 50 tree pins over 0.5 ns at ss
