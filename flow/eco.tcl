@@ -56,6 +56,13 @@ repair_design_helper
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
 }
+# Slew and capacitance as extracted: on eco-10 the placement estimate saw 6 of the 69 slew misses,
+# which lay on long routes and nets with diodes, and none of the 5 SRAM read-data pins over their
+# capacitance. A second design repair therefore runs on the extraction, the nets that it splits
+# estimated, with a margin of a fifth on both limits.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_DRT)
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
@@ -148,6 +155,32 @@ utl::info FLW 982 "[llength $changed_cells] cells changed, [dict size $reroute] 
 global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Nets routed again can break the antenna rule anew (4 nets of eco-10, on nets that it had routed
+# again), so antenna repair and detailed route follow in up to three rounds, as the flow does after
+# routing. A round whose repair stops midway has its new diodes taken out and ends the loop.
+for {set round 1} {$round <= 3} {incr round} {
+    set count [check_antennas]
+    utl::info FLW 988 "antenna round $round: $count nets over the ratio"
+    if {$count == 0} break
+    set diodes_before [lmap inst [$block getInsts] {expr {[string match ANTENNA* [$inst getName]] ? [$inst getName] : [continue]}}]
+    set kept_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+    foreach net $kept_nets { $net setDoNotTouch 0 }
+    set failed [catch {repair_antennas -iterations 1 -ratio_margin 10} message]
+    foreach net $kept_nets { $net setDoNotTouch 1 }
+    if {$failed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match ANTENNA* [$inst getName]] || [$inst getName] in $diodes_before} continue
+            foreach iterm [$inst getITerms] { $iterm disconnect }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        utl::warn FLW 989 "antenna repair after routing stopped ($message), its $removed diodes taken out"
+        break
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
