@@ -63,6 +63,39 @@ foreach corner {slow fast} {
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 repair_design_helper
+
+# SRAM outputs over their capacitance limit as extracted
+# An SRAM output cannot be resized, and design repair buffers it where the placement estimate of
+# the wire meets the limit: on the routed work folder wB the read-data pins of the south row kept
+# 29 to 38 fF against 27.6 fF, each on a route of over 70 um to a buffer of the global-route repair.
+# Each such pin gets a buffer of its own at the pin, which then drives all of the former loads.
+proc macro_output_cap_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        dict set pins $name $pin
+    }
+    return $pins
+}
+set macro_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {name pin} [macro_output_cap_violators] {
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_out_buffer_$macro_buffers -net_name macro_out_net_$macro_buffers
+    utl::info FLW 991 "$name: [llength $loads] loads behind macro_out_buffer_$macro_buffers"
+    incr macro_buffers
+}
+utl::info FLW 990 "$macro_buffers macro outputs over their capacitance limit got a buffer at the pin"
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_DRT)
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
@@ -157,9 +190,10 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # Nets routed again can break the antenna rule anew (4 nets of eco-10, on nets that it had routed
-# again), so antenna repair and detailed route follow in up to three rounds, as the flow does after
-# routing. A round whose repair stops midway has its new diodes taken out and ends the loop.
-for {set round 1} {$round <= 3} {incr round} {
+# again), so antenna repair and detailed route follow in up to five rounds, as the flow does after
+# routing (on wB three rounds went from 23 nets to 5, 1 and 1). A round whose repair stops midway
+# has its new diodes taken out and ends the loop.
+for {set round 1} {$round <= 5} {incr round} {
     set count [check_antennas]
     utl::info FLW 988 "antenna round $round: $count nets over the ratio"
     if {$count == 0} break

@@ -108,3 +108,58 @@ It inserted 30 buffers in 21 nets, 19 hold buffers and 82 diodes, changed 340 ce
 324 nets again; the detailed route took 13 passes to 0 violations. The slew misses that remain are
 the ones that the placement estimate does not see (6 found against 90 on the extraction). That
 database, eco-10, was finished and signed off (runs/signoff_run10.rst).
+
+Design repair on the extraction and antenna rounds after the route (work folder wB)
+----------------------------------------------------------------------------------
+
+eco-10 left 69 slew pins at ss, 5 SRAM read-data pins over their capacitance limit and 4 antenna
+nets, all on the extraction. Its design repair ran on placement estimates only, which saw 6 slew
+misses where the extraction had 90, and it routed 324 nets again after a single antenna round
+before the route. Commit aad03e0 adds a second design repair on the extraction (the nets that it
+splits estimated, slew and capacitance margins of 20%), and up to three rounds of antenna repair and
+detailed route after the stage's route. Run on a copy of run 10's routed database (work folder wB,
+4 threads, the same start as eco-10), the second design repair found 183 slew and 10 capacitance
+misses and resized 145 cells; the stage changed 739 cells and routed 1,206 nets again, and the
+antenna rounds found 23, 5 and 1 nets. Its check took the result::
+
+   eco setup_wns          -0.587        0.140
+   eco setup_tns          -9.045        0.000
+   eco hold_wns           -0.015        0.044
+   eco slew                   90            0
+   eco capacitance             5            5
+   eco fanout                 16            1
+   eco antenna                59            1
+   eco open_nets               0            0
+   eco drc                     0            0
+   [INFO FLW-0987] repaired database taken
+
+The stage took 2 h 4 min on 4 threads against eco-10's 37 min on 6: the antenna repair ahead of
+the route spent about 20 minutes in the incremental global route, and each antenna round after it
+costs another detailed route of about 10 minutes. The five capacitance misses are the same SRAM
+read-data pins as on eco-10: an SRAM output cannot be resized, and the global-route repair had
+buffered each of them more than 70 um from the pin, where the placement estimate met the limit and
+the extraction (29 to 38 fF against 27.6 fF) did not.
+
+Buffers at SRAM outputs and a second round on wB
+------------------------------------------------
+
+The stage now gives each SRAM output that is over its capacitance limit on the extraction a buf_4
+of its own at the pin, which takes all of the former loads (FLW-0990, FLW-0991), and it allows up to
+five antenna rounds after its route. A second round of the stage on wB's repaired database
+(4 threads, 63 min) found 24 slew and 9 capacitance misses at the 20% margins in its second design
+repair, buffered the five read-data pins, changed 56 cells, routed 119 nets again and ended its
+antenna rounds at 3 and then 0 nets. Its check took the result with every class at zero::
+
+   eco setup_wns           0.140        0.152
+   eco setup_tns           0.000        0.000
+   eco hold_wns            0.044        0.050
+   eco slew                    0            0
+   eco capacitance             5            0
+   eco fanout                  1            0
+   eco antenna                 1            0
+   eco open_nets               0            0
+   eco drc                     0            0
+   [INFO FLW-0987] repaired database taken
+
+These counts are the stage's own, on the kit's extraction with the flow's SDC. wB was not finished
+or signed off.
