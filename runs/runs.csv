@@ -29,3 +29,8 @@ grt-10,commit 01b88f5,global route,-0.076,-0.176,-0.530,0,,,,signoff_run10.rst,f
 route-10,commit 01b88f5,detailed route + sign-off,-0.584,,-0.018,0,0,401982,,signoff_run10.rst,SIGNOFF FAIL; 0 open nets and LVS matched; 59 antenna nets; 90 slew pins; seven checks could not read the netlist (sram_in_N named twice); repair on the routed database refused
 eco-10,commit 3318e45,routed repair + sign-off,,,,0,,,,signoff_run10.rst,repair on route-10 taken by its check: setup +0.263 and hold +0.051 in the flow SDC on the kit's extraction; 69 slew pins; 4 antenna nets; 0 open nets
 cts-11s,commit d065b26 with the scan ends of the next commit,clock tree,0.01,,0.05,,,,,clock_tree.rst,run 10's floorplan placed again at 4 threads with chains started and ended on free registers; pix_clk port registers -0.146 to +0.047 ns of the mean after balancing (run 10: +0.723); 561 hold buffers; 50 tree pins over 0.5 ns at ss
+place-12,commit e4c9a67,placement,0.19,,,,,,,signoff_run12.rst,flow SDC at both corners after repair to the 0.15 ns band; chains started and ended on free registers; 483 SRAM pins buffered
+cts-12,commit e4c9a67,clock tree,0.01,,0.05,,,,,signoff_run12.rst,flow SDC after repair to the 0.05 ns band; 561 hold buffers; pix_clk port registers -0.146 to +0.047 ns of the mean after balancing; 50 tree pins over 0.5 ns at ss (clock report); clock pins 0.112 ns at tt
+grt-12,commit e4c9a67,global route,0.02,,-0.04,0,,,,signoff_run12.rst,flow SDC on global-route parasitics after the stage's repair and antenna rounds (1392 to 10 diodes)
+eco-wB1,commit aad03e0,routed repair,0.140,0.0,0.044,,0,,,eco.rst,repair on a copy of route-10 with the second design repair on the extraction and three antenna rounds after the route; taken; slew 90 to 0; capacitance 5 to 5; antenna 59 to 1; 2 h 4 min on 4 threads
+eco-wB2,commit 6598713,routed repair,0.152,0.0,0.050,,0,,,eco.rst,second round on eco-wB1 with buffers at SRAM outputs over capacitance; taken with every class at zero; 63 min on 4 threads
