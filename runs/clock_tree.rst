@@ -309,3 +309,32 @@ Timing repair ended at +0.01 ns setup and +0.05 ns hold on the flow SDC, with 56
 against run 10's 395; the thread count differs from run 10's (4 against 8), so placement differs
 too and the hold-buffer count is not the stitching's alone. The tree's own transition at ss is
 unchanged by this and stays open.
+
+Run 12
+------
+
+Run 12 built the same tree as cts-11s, with the same figures at the tree step (scripts/clock_report.tcl
+on its 4_cts.odb, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+   * - pix_clk latency at ss, range and mean
+     - 4.26 to 8.79 ns, 5.69 ns
+   * - port registers over 0.3 ns from the mean at ss (clock report)
+     - 0 of 177, worst -0.220 ns at u_frame_control.token_frame_first_reg
+   * - hclk port registers
+     - 0 of 224, worst +0.145 ns
+   * - tree pins over 0.5 ns at ss
+     - 50 after the tree (worst 0.665 ns at clkbuf_4_12_0_pix_clk/A)
+   * - clock pins at tt
+     - 0 of 5,353 over 150 ps (worst 0.112 ns)
+   * - hold buffers after the tree
+     - 561
+   * - clock power at ss, tt, ff
+     - 12.9, 16.1, 18.8 mW
+
+Sign-off's clocks check passed on run 12's routed database (16 of 16 items), port skew included.
+The transition of the tree's own buffers at ss stays open (make clock-slew, runs/signoff_run12.rst).

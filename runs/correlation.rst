@@ -258,3 +258,14 @@ netlist (the routed database before the repair on the routed database, matched b
 The wire-delay figure rose from 26.6% (route-8, set-up before the fit) to 35.4%, and stays far from
 90% for the reasons above: coupling that depends on each net's neighbours and OpenRCX's placement of
 coupling capacitance at one end of a straight wire. That miss stands in signoff/pending.
+
+Run 12
+------
+
+make flow-figures in run 12 (runs/signoff_run12.rst) compares the global-route database with the
+final database, after the repair on the routed database: setup WNS at ss in func +0.018 ns at global
+route against +0.511 ns extracted, 0.493 ns apart (missed), and 413 of 1,320 nets over 300 um with
+their wire delay within 10% of extraction (31.3%, missed). The same script on the routed database
+before the repair, with the repair's own extraction, reads +0.386 ns, still 0.368 ns from global
+route. Global route was pessimistic by that much in run 12, where it was optimistic by 0.26 ns in
+run 10. The causes stated above for the wire delay are unchanged.

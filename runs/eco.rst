@@ -163,3 +163,38 @@ antenna rounds at 3 and then 0 nets. Its check took the result with every class 
 
 These counts are the stage's own, on the kit's extraction with the flow's SDC. wB was not finished
 or signed off.
+
+Run 12
+------
+
+In run 12 the routed database had setup +0.220 ns and hold +0.010 ns on the extraction, 165 slew,
+4 capacitance and 23 fanout misses and 68 nets over the antenna ratio, with no open net and no
+router violation. The stage (78 min on 8 threads) changed 956 cells, buffered one SRAM output
+(u_line_buffer.u_bank2_slice2.u_sram/dout1[10]), routed 1,590 nets again and ended its antenna rounds
+at 24, 1 and 0 nets. Its check took the result (runs/signoff_run12.rst)::
+
+   eco setup_wns           0.220        0.216
+   eco hold_wns            0.010        0.036
+   eco slew                  165           12
+   eco capacitance             4            0
+   eco fanout                 23            4
+   eco antenna                68            0
+   eco open_nets               0            0
+   eco drc                     0            0
+
+Sign-off of run 12 then found the 12 slew pins (worst place11512/A at 1.088 ns at ss) and one SRAM
+read-data pin at 27.67 fF against 27.56 fF (u_line_buffer.u_bank0_slice2.u_sram/dout1[8]), which the
+stage's own extraction had put under the limit.
+
+A second round on run 12's repaired database (work folder eco12b, 8 threads, 24 min) changed 40
+cells and routed 101 nets again, and its check took it with fanout at 0 but the same 12 slew
+misses::
+
+   eco setup_wns           0.216        0.215
+   eco hold_wns            0.036        0.050
+   eco slew                   12           12
+   eco fanout                  4            0
+
+Its second design repair found 30 slew misses at the 20% margin and inserted 6 buffers, yet the 12
+pins were not mended. Why design repair leaves these four nets was not traced. eco12b was stopped
+in its finish and not signed off, since it could not change the verdict.

@@ -104,3 +104,49 @@ higher, and the worst path is now the pixel input into the line-buffer read enab
 detailed router ran with 3.5 ns of slew at _58579_/A (sign-off of run 10) where global route
 estimated a normal wire. One run with the new floorplan does not give a band. The bands stay as
 committed, and the final run's drift is recorded here as a miss of each band.
+
+Run 12
+------
+
+Run 12 (runs/signoff_run12.rst), with the bands unchanged since e39bc9a and 5c25b63, stayed within
+every band. Its figures are those of make flow-figures in that run (func at ss_100C_1v60), and the
+routed design before its repair was measured with the same script (scripts/stage_timing.tcl) on its
+routed database and the repair's own extraction with the kit's max rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - loss to the routed design before repair (ns)
+     - loss to the final database (ns)
+     - band (ns)
+     - within
+   * - placement
+     - +0.194
+     - -0.192
+     - -0.317
+     - 0.15
+     - yes
+   * - post-tree
+     - +0.310
+     - -0.076
+     - -0.201
+     - 0.05
+     - yes
+   * - global route
+     - +0.018
+     - -0.368
+     - -0.493
+     - 0.00
+     - yes
+   * - detailed route
+     - +0.386
+     -
+     - -0.125
+     - 0.05
+     - yes
+
+A negative loss is a gain: every stage of run 12 ended with less setup slack than the routed design
+had. Run 10 lost 0.26 to 0.62 ns from each stage; run 12 gained 0.08 to 0.37 ns. One run within the
+bands and one past all of them do not show that the bands are right, only that this run held them.

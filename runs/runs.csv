@@ -34,3 +34,6 @@ cts-12,commit e4c9a67,clock tree,0.01,,0.05,,,,,signoff_run12.rst,flow SDC after
 grt-12,commit e4c9a67,global route,0.02,,-0.04,0,,,,signoff_run12.rst,flow SDC on global-route parasitics after the stage's repair and antenna rounds (1392 to 10 diodes)
 eco-wB1,commit aad03e0,routed repair,0.140,0.0,0.044,,0,,,eco.rst,repair on a copy of route-10 with the second design repair on the extraction and three antenna rounds after the route; taken; slew 90 to 0; capacitance 5 to 5; antenna 59 to 1; 2 h 4 min on 4 threads
 eco-wB2,commit 6598713,routed repair,0.152,0.0,0.050,,0,,,eco.rst,second round on eco-wB1 with buffers at SRAM outputs over capacitance; taken with every class at zero; 63 min on 4 threads
+route-12,commit e4c9a67,detailed route,0.386,0.0,0.185,0,0,,,signoff_run12.rst,func at ss on the repair's extraction (kit max rules) before the repair; 68 antenna nets; 165 slew and 4 capacitance misses in the flow SDC; 0 open nets
+eco-12,commit e4c9a67,routed repair + sign-off,0.401,,0.036,0,0,405852,47.7,signoff_run12.rst,SIGNOFF FAIL on electrical only (12 slew pins at ss up to 1.088 ns; one SRAM pin 0.11 fF over); 27 checks pass; antenna 0; port skew 0.281 ns; IR 0.71%; power 145.1 mW; clock-slew 64 pins; flow figures missed; guard bands held
+eco12b,commit e4c9a67,routed repair,0.215,0.0,0.050,,0,,,eco.rst,second round on run 12's repaired database; fanout 4 to 0; slew 12 to 12; stopped in finish and not signed off
