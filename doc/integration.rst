@@ -3,7 +3,9 @@ lens_deconv integration manual
 
 ``lens_deconv`` is delivered to the chip as a hard block on sky130_fd_sc_hd. It is a rectangle of 3238.26 x 2158.84 um with its signal pins on the die edge on met2 and met3, its own routing on met1 to met4, and its supply straps on met5 on the chip's strap tracks. It contains ten SRAM macros, eight scan chains and two clock trees, one for ``pix_clk`` and one for ``hclk``. What is seen at its ports and registers is specified in the lens_deconv interface manual, and its structure in the lens_deconv plan.
 
-The block is not signed off (see the README). The views are those that ``make views`` built inside route-10, the final run (``make signoff`` from a clean checkout of commit 01b88f5), from its routed database. The repair on that routed database was refused by its own check, so the views carry the database as routed. The sign-off of route-10 misses setup at ss_100C_1v60 by 0.584 ns. Every figure in this manual names the run it comes from. The sign-off of route-10 could not run its power and IR-drop checks, so those figures are still those of route-8 and eco-8 (see Supply grid). Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
+The views are those that ``make views`` built inside run 12, the final run, from its routed database after the repair on that database, which its own check took. Run 12 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with an empty build folder, started at 06:27 on commit aad03e0. During its detailed route the clone was fast-forwarded to 6598713, which changes only the repair on the routed database (flow/eco.tcl), and then to e4c9a67, which changes only signoff/pending. No stage before the repair reads a changed file, so the figures of run 12 are those of the flow of commit e4c9a67.
+
+The block is not signed off (see the README). The sign-off of run 12 ends with ``SIGNOFF FAIL lens_deconv (not signed off): 27 passed; failed: electrical``. At ss_100C_1v60, 12 pins are over the 1.0 ns transition limit (worst ``place11512/A`` at 1.088 ns) and one SRAM read-data pin, ``u_line_buffer.u_bank0_slice2.u_sram/dout1[8]``, carries 27.67 fF against its limit of 27.56 fF. Setup and hold are met at every corner in both modes. The project's own check of the clock trees' transition fails on run 12 as well, with 64 of its 10,074 clock pins over 0.5 ns at ss_100C_1v60 (worst 0.666 ns). Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
 
 Views
 -----
@@ -41,16 +43,16 @@ Views
      - the signal pins by side, from the abstract
      -
 
-The GDS is copied, not rewritten. The flow merges the SRAM GDS files, which define the same leaf cells, so ten shared leaf cells (bitcells, sense amplifiers, write drivers, decoder gates and flops) carry their shapes twice (checked on the GDS of route-10). The geometry is unchanged, and DRC found no marker on it in the sign-off of route-10 (density was not checked).
+The GDS is copied, not rewritten. The flow merges the SRAM GDS files, which define the same leaf cells, so ten shared leaf cells (bitcells, sense amplifiers, write drivers, decoder gates and flops) carry their shapes twice (checked on the GDS of run 12). The geometry is unchanged, and DRC found no marker on it in the sign-off of run 12 (density was not checked).
 
 The extraction runs in one session a corner with the kit's OpenRCX rules for that corner (max, nominal, min) and the contact resistances of the kit's own extraction deck.
 
-The timing models are written by ``write_timing_model``, one OpenROAD session a corner with only that corner's Liberty and SPEF loaded, from constraints/func.sdc without its ``set_driving_cell`` line (a driving cell would be counted into every arc from a clock port). The SRAMs take their typical view at every corner, as in sign-off. In route-10 ``make views`` ran one job at a time and took about 4 minutes. The make log does not time the target, so this is read from the times of the files that it wrote. On route-8 it took 1 minute 53 seconds with three jobs (``make -j 3``) and 5 minutes 47 seconds without, on a machine shared with other flow runs. The same target also builds on the repaired database of eco-8 (build/eco8).
+The timing models are written by ``write_timing_model``, one OpenROAD session a corner with only that corner's Liberty and SPEF loaded, from constraints/func.sdc without its ``set_driving_cell`` line (a driving cell would be counted into every arc from a clock port). The SRAMs take their typical view at every corner, as in sign-off. In run 12 ``make views`` ran one job at a time and took 4 minutes 29 seconds, on a machine shared with other jobs. The make log does not time the target, so this is read from the times of the folder and files that it wrote. ``make -j`` was not timed on run 12.
 
 Outline and pins
 ----------------
 
-The block is placed in R0, as the pin sides below assume. MY keeps the supply straps on their tracks but exchanges the west and east pins, and MX or R180 moves the straps off the chip's tracks (see Supply grid). The pins below are those of the abstract of route-10 (pins.txt). Spans are the pin centres along the edge, from the block's origin.
+The block is placed in R0, as the pin sides below assume. MY keeps the supply straps on their tracks but exchanges the west and east pins, and MX or R180 moves the straps off the chip's tracks (see Supply grid). The pins below are those of the abstract of run 12 (pins.txt). Spans are the pin centres along the edge, from the block's origin.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +86,7 @@ The block is placed in R0, as the pin sides below assume. MY keeps the supply st
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met2
-     - x 773.03 to 3051.87
+     - x 1001.19 to 3051.87
 
 The pixel input pins face the mouth of the first line-buffer channel, the outputs lie above the coefficient macro, and the bus pins lie under it. The chip's frame-store writer sits across the die from the east edge, and its wires are budgeted in the output delays below.
 
@@ -119,13 +121,29 @@ The supplies are ``VDD`` and ``VSS`` at 1.8 V nominal. Inside the block the grid
      - 90 k um (90 to 2070)
      - 23
 
-The straps are those of the abstract of route-10. Every strap runs from x = 0 to x = 3238.26 um and is a pin of its net in the abstract. The chip's met5 straps (3.2 um, ``VDD`` and ``VSS`` alternating, each net every 90 um) must lie on these centre lines, which is the case when the block's origin sits on a multiple of 90 um in y of the chip's strap grid, with the chip's ``VDD`` straps on odd multiples of 45 um. The chip's straps join the block's at the west and east edges. These strap ends are the feed points of the block's IR-drop analysis, so at least the straps at both edges must be driven by the chip.
+The straps are those of the abstract of run 12. Every strap runs from x = 0 to x = 3238.26 um and is a pin of its net in the abstract. The chip's met5 straps (3.2 um, ``VDD`` and ``VSS`` alternating, each net every 90 um) must lie on these centre lines, which is the case when the block's origin sits on a multiple of 90 um in y of the chip's strap grid, with the chip's ``VDD`` straps on odd multiples of 45 um. The chip's straps join the block's at the west and east edges. These strap ends are the feed points of the block's IR-drop analysis, so at least the straps at both edges must be driven by the chip.
 
-The abstract of route-10 also has two short rows of ``VSS`` met5 stripes inside the outline, centred at y = 35.7 and 2102.9 um and running from x = 10.12 to 2250.8 um in four pieces each. They were not in route-8. They reach neither edge, lie off the chip's strap tracks and need no connection from the chip, and the keep-out covers them.
+The abstract of run 12 also has two short rows of ``VSS`` met5 stripes inside the outline, centred at y = 35.7 and 2102.9 um and running from x = 10.12 to 2250.8 um in four pieces each. They reach neither edge, lie off the chip's strap tracks and need no connection from the chip, and the keep-out covers them.
 
-The requirements allow 2% static drop on each rail for the block's own share. The block uses 0.72% (12.97 mV) at tt_025C_1v80 with the workload's activity, 7 mW for each line-buffer SRAM and 1 mW for the coefficient SRAM, fed at the strap ends (sign-off runs route-8 and eco-8, the same figure in both). The block's power in that analysis is 144.9 mW, of which 106.5 mW are the SRAMs. The chip's drop up to the block's edges adds to this and must stay within the remaining 1.28%.
+The requirements allow 2% static drop on each rail for the block's own share. The sign-off of run 12 finds the drops below at tt_025C_1v80 with the workload's activity, 7 mW for each line-buffer SRAM and 1 mW for the coefficient SRAM, fed at the strap ends (48 points on ``VDD``, 46 on ``VSS``). The block's power in that analysis is 145.1 mW, of which 106.5 mW are the SRAMs. Both are estimates, because the SRAMs' power is only what their views and those two figures give.
 
-Route-10 has no figure for either. Its sign-off could not run the power and IR-drop checks, because Yosys stopped on the written netlist, in which each SRAM pin buffer and its output net had the same name (``sram_in_N``). The drop of route-10 was therefore not measured, and the figures above are route-8's.
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - at
+     - left to the chip
+   * - ``VDD``
+     - 0.71% (12.8 mV)
+     - ``u_line_buffer.u_bank2_slice1.u_sram``
+     - 1.29%
+   * - ``VSS``
+     - 0.56% (10.0 mV)
+     - ``u_line_buffer.u_bank2_slice2.u_sram``
+     - 1.44%
+
+The chip's drop up to the block's edges adds to the block's own and must stay within what is left on each rail.
 
 Clocks
 ------
@@ -179,7 +197,7 @@ The order in which the two are released is free. When both are applied, ``hreset
 Port budgets
 ------------
 
-Every port is timed in the block against the mean clock arrival over the registers of its clock, not against the clock at the clock pin. The budgets below are the delays outside the block, from that mean arrival, as written in constraints/func.sdc. On route-10 the ``pix_clk`` registers on port paths lie within 0.28 ns of the mean at ss_100C_1v60, and the ``hclk`` ones within 0.22 ns, except two ends of scan chains (see Test). These offsets were measured by scripts/clock_report.tcl on the routed database with the views' extraction at that corner.
+Every port is timed in the block against the mean clock arrival over the registers of its clock, not against the clock at the clock pin. The budgets below are the delays outside the block, from that mean arrival, as written in constraints/func.sdc. On run 12 the 177 ``pix_clk`` registers on port paths lie within 0.281 ns of the mean at ss_100C_1v60, and the 430 ``hclk`` ones within 0.161 ns, the ends of the scan chains included (see Test). The largest offsets are at ``u_frame_control.token_data[0]_reg`` (0.281 ns early) and ``hrdata[25]_reg`` (0.161 ns late). These offsets are those of the clocks check in the sign-off of run 12, on its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +257,7 @@ sdc/lens_deconv_func.sdc and sdc/lens_deconv_shift.sdc are generated from the bl
 
 They leave out the block's own on-chip variation, the SRAM derates, the transition and fanout limits, and the driving cell and load, because the chip sets its own and the block's are already in the models. ``set_propagated_clock`` is left to the chip as well. The reference pin that the block's SDC uses for the mean arrival is an internal pin and cannot appear in a chip constraint, so the budgets are moved to the clock pin as above. The sign-off of the block keeps using constraints/func.sdc and constraints/shift.sdc.
 
-On route-10 the ``func`` file holds, for example, ``set_input_delay -max 10.040`` on the pixel inputs (5.0 + 5.040), ``set_output_delay -max 3.060`` on the pixel outputs (8.1 - 5.040) and ``set_output_delay -min -1.873`` on them (0.0 - 1.873).
+On run 12 the ``func`` file holds, for example, ``set_input_delay -max 10.031`` on the pixel inputs (5.0 + 5.031), ``set_output_delay -max 3.069`` on the pixel outputs (8.1 - 5.031) and ``set_output_delay -min -1.860`` on them (0.0 - 1.860).
 
 Timing models
 -------------
@@ -248,7 +266,7 @@ The models describe the ``func`` mode. Inputs carry ``setup_rising`` and ``hold_
 
 The models include the block's 5% variation and the SRAMs' 10%, so the chip should not derate the model's arcs again. Three limits of the models must be known at the chip:
 
-- They take the block's clock tree at its late arrival for setup and hold alike. Against flat timing with the block's variation, an input's setup check therefore reads too small. At ss_100C_1v60 on route-10, ``pix_in_valid`` has a setup of 1.74 ns in the model (falling data) and needs 2.30 ns in flat timing of the same paths, with the model's SDC on the routed database and the views' extraction. Hold at the inputs reads pessimistic for the same reason.
+- They take the block's clock tree at its late arrival for setup and hold alike. Against flat timing with the block's variation, an input's setup check therefore reads too small. At ss_100C_1v60 on run 12, ``pix_in_valid`` has a setup of 0.81 ns in the model. With the port SDC's input delay of 10.031 ns the model leaves +1.313 ns of setup slack, while flat timing of the same paths, with the model's SDC on the routed database and the views' extraction, leaves +0.550 ns, so the input needs 1.57 ns. Hold at the inputs reads pessimistic for the same reason.
 - Each arc has one value, the late one, so the clock-to-output arcs give the chip's hold checks the slowest delay of the corner.
 - Every figure that passes through an SRAM rests on its typical view.
 
@@ -257,14 +275,65 @@ The chip's sign-off timing must therefore read the block flat, from lens_deconv.
 Test
 ----
 
-Full scan uses eight chains. Chains 0 to 6 hold the 4803 ``pix_clk`` flops (687 in chain 0 and 686 in each of the others) and chain 7 the 432 ``hclk`` flops, so no chain changes clock (route-10). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains were stitched by placement. The scan shift simulation passes through every chain on the final netlist of eco-8 (make scan-sim). On route-10 the target traced the chains on the routed database but could not compile the netlist, for the same naming fault that stopped the power check, so the chains of route-10 were not simulated.
+Full scan uses eight chains. Chains 0 to 6 hold the 4803 ``pix_clk`` flops (687 in chain 0 and 686 in each of the others) and chain 7 the 432 ``hclk`` flops, so no chain changes clock (run 12). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains are stitched by placement, and each starts and ends on a flop with no clock gate ahead of it, so that the balancing of the port registers in the clock tree can move it. The scan shift simulation (make scan-sim) passes through every chain on the final netlist of run 12, 5235 flops with no miss.
 
-On route-10 two ends of ``pix_clk`` chains are clocked well after their clock's mean arrival at ss_100C_1v60. The first flop of chain 0 (``u_line_buffer.bank0_captured[0][22]_reg``) is 0.75 ns late and the last flop of chain 2 (``basis[0].u_basis_conv.win[168]_reg``) 0.60 ns late. Both are outside the 0.3 ns that the block holds its port registers to, and sign-off reports both over its 0.5 ns limit on port skew. This is an open item of the block. The ``shift`` mode of route-10 meets setup at every corner and hold at ss_100C_1v60 and tt_025C_1v80. At ff_n40C_1v95 it misses hold by 0.018 ns from ``scan_in[5]`` into the first flop of chain 5 (``u_limiter.neighbour_4[0][25]_reg``), the same path that misses in ``func``.
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - first flop
+     - offset
+     - last flop
+     - offset
+   * - 0
+     - ``u_frame_control.token_data[0]_reg``
+     - -0.281 ns
+     - ``u_line_buffer.u_bank2_slice0.write_enable_reg``
+     - -0.145 ns
+   * - 1
+     - ``u_limiter.gate[12].u_gate.enable_reg``
+     - +0.092 ns
+     - ``u_limiter.gate[10].u_gate.enable_reg``
+     - +0.173 ns
+   * - 2
+     - ``basis[0].u_basis_conv.gate[1].u_gate.enable_reg``
+     - +0.078 ns
+     - ``basis[0].u_basis_conv.gate[2].u_gate.enable_reg``
+     - +0.019 ns
+   * - 3
+     - ``u_coef_interp.weight[7]_reg``
+     - +0.095 ns
+     - ``u_coef_interp.weight[17]_reg``
+     - +0.105 ns
+   * - 4
+     - ``u_coef_interp.weight[16]_reg``
+     - +0.209 ns
+     - ``u_coef_interp.weight[8]_reg``
+     - +0.162 ns
+   * - 5
+     - ``u_coef_interp.weight[10]_reg``
+     - +0.063 ns
+     - ``u_coef_interp.horizontal_high_q[0][7]_reg``
+     - +0.125 ns
+   * - 6
+     - ``u_coef_interp.horizontal_low_q[0][7]_reg``
+     - +0.125 ns
+     - ``u_coef_interp.horizontal_low_q[0][34]_reg``
+     - -0.128 ns
+   * - 7
+     - ``u_pix_reset_hclk.stage1_q_reg``
+     - +0.036 ns
+     - ``u_ahb_regs.u_commit_ack_sync.stage2_q_reg``
+     - +0.036 ns
+
+The chain ends are those of the flow's scan_chains.rpt in run 12. The offsets are their clock arrivals less their clock's mean arrival at ss_100C_1v60, in the ``func`` timing of the sign-off of run 12. Every end lies within the 0.3 ns that the block holds its port registers to. The late chain ends of route-10 (0.75 and 0.60 ns after the mean) are gone.
+
+The ``shift`` mode of run 12 meets setup and hold at every corner in sign-off. Its worst hold is +0.036 ns at ff_n40C_1v95, between two registers inside ``basis[0].u_basis_conv``, and its worst setup +4.350 ns at ss_100C_1v60. The scan inputs keep at least +0.169 ns of hold in both modes, at ff_n40C_1v95 from ``scan_in[4]`` into the first flop of chain 4. ``scan_in[5]``, which missed hold on route-10, has +0.720 ns there into ``u_coef_interp.weight[10]_reg``.
 
 Figures
 -------
 
-Made by ``make views`` inside route-10 on its final database (build/flow), with the ``func`` SDC without its driving cell and the views' own extraction. The sign-off rows come from the sign-off of route-10 on the same database, with the driving cell and sign-off's own extraction.
+Made by ``make views`` inside run 12 on its final database (build/flow), with the ``func`` SDC without its driving cell and the views' own extraction (timing/CORNER.txt in the views' folder). The sign-off rows come from the sign-off of run 12 on the same database, with the driving cell and sign-off's own extraction. Each slack row is the worst of every check of its kind, recovery and removal included.
 
 .. list-table::
    :header-rows: 1
@@ -274,35 +343,55 @@ Made by ``make views`` inside route-10 on its final database (build/flow), with 
      - tt_025C_1v80
      - ff_n40C_1v95
    * - mean clock arrival, ``pix_clk``
-     - 5.040 ns
-     - 2.819 ns
-     - 1.873 ns
+     - 5.031 ns
+     - 2.808 ns
+     - 1.860 ns
    * - mean clock arrival, ``hclk``
-     - 2.086 ns
-     - 1.154 ns
-     - 0.774 ns
+     - 2.146 ns
+     - 1.187 ns
+     - 0.796 ns
    * - setup slack, ``func``
-     - -0.444 ns
-     - +1.872 ns
-     - +2.414 ns
+     - +0.550 ns
+     - +2.061 ns
+     - +2.528 ns
    * - hold slack, ``func``
-     - -0.193 ns
-     - -0.158 ns
-     - -0.126 ns
+     - +0.116 ns
+     - +0.067 ns
+     - +0.016 ns
+   * - mean clock arrival, ``pix_clk``, sign-off
+     - 5.132 ns
+     - 2.864 ns
+     - 1.896 ns
+   * - mean clock arrival, ``hclk``, sign-off
+     - 2.273 ns
+     - 1.256 ns
+     - 0.842 ns
    * - setup slack, ``func``, sign-off
-     - -0.584 ns
-     - +2.140 ns
-     - +2.839 ns
+     - +0.401 ns
+     - +1.903 ns
+     - +2.425 ns
    * - hold slack, ``func``, sign-off
-     - +0.127 ns
-     - +0.021 ns
-     - -0.018 ns
+     - +0.248 ns
+     - +0.089 ns
+     - +0.036 ns
+   * - setup slack, ``shift``, sign-off
+     - +4.350 ns
+     - +8.133 ns
+     - +9.702 ns
+   * - hold slack, ``shift``, sign-off
+     - +0.254 ns
+     - +0.089 ns
+     - +0.036 ns
 
-The port SDC takes the ss_100C_1v60 and ff_n40C_1v95 arrivals of the first two rows. At ss_100C_1v60 setup misses in both sessions on the same path, from ``pix_in_valid`` to ``u_line_buffer.u_bank0_slice0.read_enable_reg``, by less in the views because no driving cell delays the inputs. At tt_025C_1v80 and ff_n40C_1v95 the worst setup in the views' session is the 12.5 ns bound from ``hresetn`` to the reset synchronizer ``u_hresetn_pix``, which sign-off reports as recovery (+1.752 and +2.336 ns) and not in its setup row. Hold misses in the views at every corner on one path, from ``scan_in[5]`` to ``u_limiter.neighbour_4[0][25]_reg``, the path that is worst in sign-off too. Without a driving cell the scan input arrives earlier. The chip's driver on ``scan_in[5]`` must give back that hold time. Sign-off, with its ``sky130_fd_sc_hd__buf_2`` driving cell and its own extraction, has this path 0.32 ns better at ss_100C_1v60 and 0.11 ns better at ff_n40C_1v95, and still misses by 0.018 ns at ff_n40C_1v95.
+The port SDC takes the ss_100C_1v60 and ff_n40C_1v95 arrivals of the first two rows. Sign-off, with its driving cell and its own extraction, puts the mean arrivals 0.04 to 0.13 ns later. The views' logs give only the figures of the table, so the paths below were read from an OpenSTA session with the views' SDC and SPEF on the same database, outside ``make views``.
 
-Route-10 has no open net. Sign-off finds none of its 51,204 signal nets open and its LVS matches, and every loaded net of the views' SPEF is annotated in full. Sign-off does find 59 nets over the antenna ratio, all at standard-cell inputs (for example ``_01348_`` on met1 at ``place10572/A``, ratio 645 against 400). The views carry them as routed.
+At ss_100C_1v60 the worst setup path is the same in both sessions, from ``pix_in_valid`` to ``u_frame_control.token_restart_reg``, with 0.15 ns less slack in sign-off, which drives the input through its driving cell. At tt_025C_1v80 and ff_n40C_1v95 the worst setup in both is the 12.5 ns bound from ``hresetn`` to the reset synchronizer ``u_hresetn_pix``, which sign-off checks as recovery. The setup check alone has +2.201 and +2.872 ns there in sign-off, from ``pix_out_ready`` to ``pix_out_data[6]_reg``.
+
+At ss_100C_1v60 the worst hold in both sessions is the removal from ``hresetn`` to ``u_ahb_regs.gen_gain[2].gain_word_q[11]_reg``. At tt_025C_1v80 and ff_n40C_1v95 the worst hold in the views is from ``hwdata[25]`` to ``u_ahb_regs.gen_gain[1].gain_word_q[25]_reg``, which sign-off, with its ``sky130_fd_sc_hd__buf_2`` driving cell, has at +0.129 and +0.056 ns. Without a driving cell the input arrives earlier, so the views' +0.016 ns at ff_n40C_1v95 is what is left for a chip driver faster than that cell. Sign-off's worst hold at those two corners lies between registers inside ``basis[0].u_basis_conv``.
+
+Run 12 has no open net. Sign-off finds none of its 51,497 signal nets open and its LVS matches, and every loaded net of the views' SPEF (51,120 at each corner) is annotated in full. Sign-off finds no net over the antenna ratio. The repair on the routed database brought the nets over the ratio from 68 to 0 in three antenna rounds, and on its own extraction the slew misses from 165 pins to 12 and the capacitance misses from 4 to 0. Sign-off still finds the 12 slew pins and the one SRAM read-data pin named above, and the views carry them as routed.
 
 What was not run
 ----------------
 
-No chip top has read these views. The abstract was not placed in a chip floorplan, the models and the constraints were not read by a chip's timing, and no flat timing across the chip was run. The GDS was not checked again apart from its SRAM content, and the netlist with supply pins was not compared with the layout here. Sign-off's LVS of route-10 compared 487,370 instances, the count of that netlist, with the SRAMs as black boxes. The model against flat timing was compared for ``pix_in_valid`` at ss_100C_1v60 only. On route-10 the power and IR-drop checks and the scan shift simulation could not read the netlist, so their figures are those of route-8 and eco-8.
+No chip top has read these views. The abstract was not placed in a chip floorplan, the models and the constraints were not read by a chip's timing, and no flat timing across the chip was run. The GDS was not checked again apart from its SRAM content, and the netlist with supply pins was not compared with the layout here. Sign-off's LVS of run 12 compared 487,671 instances, the count of that netlist, with the SRAMs as black boxes. The model against flat timing was compared for ``pix_in_valid`` at ss_100C_1v60 only, in OpenSTA sessions outside ``make views``.
