@@ -196,5 +196,5 @@ misses::
    eco fanout                  4            0
 
 Its second design repair found 30 slew misses at the 20% margin and inserted 6 buffers, yet the 12
-pins were not mended. Why design repair leaves these four nets was not traced. eco12b was stopped
+pins were not mended. The four nets are driven by the largest buffers (buf_12 and clkbuf_16 repeaters of the global-route repair: wire14439, wire14209, place8303 and wire14440), so their slew comes from the wire's own resistance, and mending them needs a repeater part way along, which the second design repair did not insert. eco12b was stopped
 in its finish and not signed off, since it could not change the verdict.
