@@ -6,7 +6,10 @@ export PROJECT_DIR
 export FLOW_DIR = $(PROJECT_DIR)/flow
 export TECH_DIR ?= $(PROJECT_DIR)/build/tech
 export PLATFORM_DIR = $(TECH_DIR)/sky130hd
-export NUM_CORES = 8
+# Threads of every step, pinned so that a run repeats exactly. Runs 8 to 12 ran at 8; the final run
+# of release 1.0 runs at 12 to end inside the session (cts-11s at 4 threads gave the same figures as
+# run 12 at 8, runs/clock_tree.rst).
+export NUM_CORES = 12
 
 # synthesis
 BASIS_COUNT ?= 3

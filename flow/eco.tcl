@@ -12,10 +12,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file delete $::env(RESULTS_DIR)/5_4_eco.odb
 
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 set before_classes [eco_classes $block 5_4_eco_before [drc_count $::env(REPORTS_DIR)/5_route_drc.rpt]]
 set channel [open $::env(RESULTS_DIR)/5_4_eco_before.txt w]
 puts $channel $before_classes
@@ -24,7 +20,7 @@ utl::info FLW 980 "before repair: $before_classes"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set clean [expr {[dict get $before_classes setup_wns] >= 0 && [dict get $before_classes hold_wns] >= 0}]
-foreach class {slew capacitance fanout antenna open_nets drc} {
+foreach class {slew capacitance macro_capacitance fanout antenna open_nets drc} {
     if {[dict get $before_classes $class] > 0} { set clean 0 }
 }
 if {$clean} {
@@ -56,6 +52,18 @@ repair_design_helper
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
 }
+# SRAM outputs near their capacitance limit as extracted
+# An SRAM output cannot be resized, and design repair buffers it where the placement estimate of
+# the wire meets the limit: on the routed work folder wB the read-data pins of the south row kept
+# 29 to 38 fF against 27.6 fF, each on a route of over 70 um to a buffer of the global-route repair.
+# Each such pin gets a buffer of its own at the pin, which then drives all of the former loads.
+# Pins above nine tenths of the limit are taken: run 12 ended with
+# u_line_buffer.u_bank0_slice2.u_sram/dout1[8] at 27.67 fF against 27.56 fF, on this stage's
+# extraction as on sign-off's, after the route had changed round it.
+# The pins are taken on the extraction, before the second design repair estimates any net that it
+# touches again from placement (procedures in flow/eco_classes.tcl).
+set near_limit [macro_outputs_near_cap_limit $block 0.9]
+
 # Slew and capacitance as extracted: on eco-10 the placement estimate saw 6 of the 69 slew misses,
 # which lay on long routes and nets with diodes, and none of the 5 SRAM read-data pins over their
 # capacitance. A second design repair therefore runs on the extraction, the nets that it splits
@@ -64,60 +72,114 @@ set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 repair_design_helper
 
-# SRAM outputs over their capacitance limit as extracted
-# An SRAM output cannot be resized, and design repair buffers it where the placement estimate of
-# the wire meets the limit: on the routed work folder wB the read-data pins of the south row kept
-# 29 to 38 fF against 27.6 fF, each on a route of over 70 um to a buffer of the global-route repair.
-# Each such pin gets a buffer of its own at the pin, which then drives all of the former loads.
-proc macro_output_cap_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {![regexp {^\s*(\S+)\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+\(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
-        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-        dict set pins $name $pin
-    }
-    return $pins
-}
 set macro_buffers 0
 set dbu [$block getDbUnitsPerMicron]
-dict for {name pin} [macro_output_cap_violators] {
+dict for {name entry} $near_limit {
+    lassign $entry pin cap
     set net [get_nets -of_objects $pin]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $loads \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name macro_out_buffer_$macro_buffers -net_name macro_out_net_$macro_buffers
-    utl::info FLW 991 "$name: [llength $loads] loads behind macro_out_buffer_$macro_buffers"
+    utl::info FLW 991 "$name: [format %.2f [expr {$cap * 1e15}]] fF, [llength $loads] loads behind macro_out_buffer_$macro_buffers"
     incr macro_buffers
 }
-utl::info FLW 990 "$macro_buffers macro outputs over their capacitance limit got a buffer at the pin"
+utl::info FLW 990 "$macro_buffers macro outputs above nine tenths of their capacitance limit got a buffer at the pin"
+
+# Repeaters on routed nets whose wire sets the slew (flow/eco_repeaters.tcl). Nets with a load over
+# nine tenths of the design's slew limit after design repair, with a route of over 500 ohm to their
+# farthest load, get a buf_8 where the route has half of that resistance; the loads beyond that
+# point move behind it. Clock nets and nets without a route are left to the other steps.
+source $::env(FLOW_DIR)/eco_repeaters.tcl
+proc design_slew_limit {sdc} {
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> limit]} {
+        error "FLW-0995 no design slew limit in $sdc"
+    }
+    return $limit
+}
+proc slew_violator_nets {block} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL"} { dict set nets [$net getName] $net }
+    }
+    return [dict values $nets]
+}
+set slew_limit [design_slew_limit $::env(RESULTS_DIR)/5_route.sdc]
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+set long_nets [slew_violator_nets $block]
+set_max_transition $slew_limit [current_design]
+set ohm_per_um [layer_ohm_per_um [ord::get_db_tech]]
+set repeaters 0
+foreach net $long_nets {
+    set name [$net getName]
+    if {[$net getSigType] eq "CLOCK"} {
+        utl::info FLW 997 "$name: clock net, no repeater"
+        continue
+    }
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1 || [llength $loads] == 0} {
+        utl::info FLW 997 "$name: [llength $drivers] drivers, [llength $loads] loads, no repeater"
+        continue
+    }
+    set half [wire_half_point $net [lindex $drivers 0] $loads $ohm_per_um $dbu]
+    if {[llength $half] == 0} {
+        utl::info FLW 997 "$name: no route from driver to loads, no repeater"
+        continue
+    }
+    lassign $half x y ohm beyond
+    if {$ohm < 500} {
+        utl::info FLW 997 "$name: [format %.0f $ohm] ohm of route, no repeater"
+        continue
+    }
+    set load_pins [lmap iterm $beyond {get_pins [pin_name $iterm]}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [sta::Pin_net [get_pins [pin_name [lindex $drivers 0]]]] \
+        -load_pins $load_pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name wire_repeater_$repeaters -net_name wire_repeater_net_$repeaters
+    utl::info FLW 996 "$name: [format %.0f $ohm] ohm of route, wire_repeater_$repeaters at\
+        ([format %.1f [expr {$x / double($dbu)}]], [format %.1f [expr {$y / double($dbu)}]]) drives [llength $beyond] loads"
+    incr repeaters
+}
+utl::info FLW 998 "[llength $long_nets] nets over nine tenths of the slew limit, $repeaters repeaters on their routes"
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_DRT)
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_BUFFER_CELLS)
 # A diode that the antenna repair cannot legalize stops it midway (DPL-0036) and leaves its diodes
-# unplaced, so on failure every diode that it added is taken out again.
-if {[dict get $before_classes antenna] > 0} {
+# unplaced, so on failure every diode that it added is taken out again. Returns empty on success,
+# else the repair's message and the number of diodes taken out.
+proc antenna_round {block} {
     set diodes_before [lmap inst [$block getInsts] {expr {[string match ANTENNA* [$inst getName]] ? [$inst getName] : [continue]}}]
     set kept_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
     foreach net $kept_nets { $net setDoNotTouch 0 }
     set failed [catch {repair_antennas -iterations 1 -ratio_margin 10} message]
     foreach net $kept_nets { $net setDoNotTouch 1 }
-    if {$failed} {
-        set removed 0
-        foreach inst [$block getInsts] {
-            if {![string match ANTENNA* [$inst getName]] || [$inst getName] in $diodes_before} continue
-            foreach iterm [$inst getITerms] { $iterm disconnect }
-            odb::dbInst_destroy $inst
-            incr removed
-        }
-        utl::warn FLW 985 "antenna repair stopped ($message), its $removed diodes taken out"
+    if {!$failed} { return {} }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match ANTENNA* [$inst getName]] || [$inst getName] in $diodes_before} continue
+        foreach iterm [$inst getITerms] { $iterm disconnect }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    return [list $message $removed]
+}
+if {[dict get $before_classes antenna] > 0} {
+    set failure [antenna_round $block]
+    if {[llength $failure] > 0} {
+        utl::warn FLW 985 "antenna repair stopped ([lindex $failure 0]), its [lindex $failure 1] diodes taken out"
     }
 }
 
@@ -197,20 +259,9 @@ for {set round 1} {$round <= 5} {incr round} {
     set count [check_antennas]
     utl::info FLW 988 "antenna round $round: $count nets over the ratio"
     if {$count == 0} break
-    set diodes_before [lmap inst [$block getInsts] {expr {[string match ANTENNA* [$inst getName]] ? [$inst getName] : [continue]}}]
-    set kept_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
-    foreach net $kept_nets { $net setDoNotTouch 0 }
-    set failed [catch {repair_antennas -iterations 1 -ratio_margin 10} message]
-    foreach net $kept_nets { $net setDoNotTouch 1 }
-    if {$failed} {
-        set removed 0
-        foreach inst [$block getInsts] {
-            if {![string match ANTENNA* [$inst getName]] || [$inst getName] in $diodes_before} continue
-            foreach iterm [$inst getITerms] { $iterm disconnect }
-            odb::dbInst_destroy $inst
-            incr removed
-        }
-        utl::warn FLW 989 "antenna repair after routing stopped ($message), its $removed diodes taken out"
+    set failure [antenna_round $block]
+    if {[llength $failure] > 0} {
+        utl::warn FLW 989 "antenna repair after routing stopped ([lindex $failure 0]), its [lindex $failure 1] diodes taken out"
         break
     }
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1

@@ -1,7 +1,8 @@
 # judgement of the repaired database
 # Each class of the repaired database on its own extraction is set beside the database it started
 # from. The repair is taken only when no class is worse: no open net and no router violation, no
-# more antenna, slew, capacitance or fanout violations, and setup and hold no worse than 10 ps.
+# more antenna, slew, capacitance, SRAM output capacitance or fanout violations, and setup and hold
+# no worse than 10 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -11,6 +11,10 @@ proc eco_classes {block spef_stem drc_count} {
     dict set classes hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]
     dict set classes slew [sta::max_slew_violation_count]
     dict set classes capacitance [sta::max_capacitance_violation_count]
+    # The timer's count passes a pin that is over its limit by less than its rounding: run 12's
+    # dout1[8] at 27.67 fF against 27.56 fF went uncounted, while sign-off failed it. SRAM outputs
+    # are therefore counted against their limit on the net's capacitance.
+    dict set classes macro_capacitance [dict size [macro_outputs_near_cap_limit $block 1.0]]
     # the tool's own fanout count crashes on this database, so loads are counted against the SDC's limit
     dict set classes fanout [fanout_violations $block 20]
     dict set classes antenna [check_antennas]
@@ -36,4 +40,48 @@ proc fanout_violations {block limit} {
         incr count [expr {$loads > $limit}]
     }
     return $count
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the SRAM views' output capacitance limit in farads, from the slow corner's Liberty
+proc sram_output_cap_limit {} {
+    set limit inf
+    foreach file $::env(SLOW_LIB_FILES) {
+        if {![string match *sram* [file tail $file]]} continue
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {![regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*"?([munpf]?)[fF]"?\s*\)} $text -> scale prefix]} {
+            error "FLW-0992 no capacitive_load_unit in $file"
+        }
+        set unit [expr {$scale * [dict get {m 1e-3 u 1e-6 n 1e-9 p 1e-12 f 1e-15 {} 1.0} $prefix]}]
+        foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+            set limit [expr {min($limit, $value * $unit)}]
+        }
+    }
+    if {$limit == inf} { error "FLW-0992 no max_capacitance in the SRAM views of SLOW_LIB_FILES" }
+    return $limit
+}
+proc macro_outputs_near_cap_limit {block share} {
+    set threshold [expr {$share * [sram_output_cap_limit]}]
+    set pins [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set name [pin_name $iterm]
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} { error "FLW-0993 no timing pin for $name" }
+            set net [sta::Pin_net $pin]
+            set cap 0.0
+            foreach scene [sta::scenes] {
+                set cap [expr {max($cap, [sta::Net_capacitance $net $scene max])}]
+            }
+            if {$cap > $threshold} { dict set pins $name [list $pin $cap] }
+        }
+    }
+    return $pins
 }
