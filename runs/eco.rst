@@ -198,3 +198,72 @@ misses::
 Its second design repair found 30 slew misses at the 20% margin and inserted 6 buffers, yet the 12
 pins were not mended. The four nets are driven by the largest buffers (buf_12 and clkbuf_16 repeaters of the global-route repair: wire14439, wire14209, place8303 and wire14440), so their slew comes from the wire's own resistance, and mending them needs a repeater part way along, which the second design repair did not insert. eco12b was stopped
 in its finish and not signed off, since it could not change the verdict.
+
+Repeaters on detoured routes and SRAM outputs near their limit (work folders e13, e14)
+-------------------------------------------------------------------------------------
+
+Cause of the last slew pins. Read on eco12b's repaired database with its own slow-corner
+extraction, the four nets of run 12's 12 slew pins run from a driver in the channel south of the
+middle macro row to loads just north of it (net14430: wire14439 at (1466, 767) to place11512 and
+_64465_ at (1389, 1311)). Their routes do not cross the macro: net14430 goes 600 um west on met1 to
+the channel between the first two macro columns, north on met2 and back east on met1, 1,308 um on
+met1 and 677 um on met2, about three times the straight distance. The extraction gives it 3.4 kOhm
+and 0.30 pF; the buf_12 puts out 0.098 ns, and the wire alone takes the far end to 0.919 ns with
+0.479 ns of delay. net14200, net8294 and net14431 are alike (1,520 to 2,390 um on met1 and met2).
+Design repair sizes and buffers a net by its straight distance, so it saw no need for a repeater.
+
+The SRAM pin. The stage's own extraction of run 12's final database gives
+u_line_buffer.u_bank0_slice2.u_sram/dout1[8] 27.67 fF and dout1[20] 27.63 fF against 27.56 fF, as
+sign-off does, yet the stage's check counted no capacitance miss: the timer's count and its
+violator report pass a pin whose slack is under its rounding (-0.11 fF), while its verbose report
+prints the pin as violated. This is a weakness of the check that had stood since run 10.
+
+Fix (commit bd58a54):
+
+- flow/eco_repeaters.tcl walks a net's routed wire as a graph (segments joined where a node lies on
+  them, vias where nodes stack), takes each layer's resistance from the technology, and finds the
+  point where half of the wire's resistance to the farthest load lies.
+- After the second design repair, each net that still has a pin over nine tenths of the design's
+  slew limit and a route of over 500 ohm gets a buf_8 at that point, driving the loads beyond it
+  (FLW-0996, FLW-0998). Clock nets and nets without a route are left alone (FLW-0997).
+- SRAM outputs are taken on the extraction when their net's capacitance is above nine tenths of the
+  views' limit, and get the buf_4 at the pin as before (FLW-0990, FLW-0991).
+- The stage and its check count SRAM outputs over their limit on the net's capacitance, as the class
+  macro_capacitance, beside the timer's count. On run 12's final database it counts 2 where the
+  timer counts 0 (session on 5_4_eco.odb with the stage's after-repair extraction).
+
+Trial e13 (first version, 8 threads, 22 min), on a copy of eco12b's repaired database: 5 repeaters
+(the four nets and net14414), 8 cells changed, 17 nets routed again, no buffer moved over 50 um, no
+antenna net after the route. Its check::
+
+   eco setup_wns           0.215        0.215
+   eco hold_wns            0.050        0.051
+   eco slew                   12            0
+   eco capacitance             0            0
+   eco open_nets               0            0
+   eco drc                     0            0
+   [INFO FLW-0987] repaired database taken
+
+Sign-off of e13 (finished in its work folder, build/signoff/e13) passed slew at every corner and
+mode, DRC, LVS, antenna and slack (setup +0.387 ns, hold +0.051 ns), could not run size, equiv,
+gatesim and record (the work folder has no synthesis netlist), and failed electrical only on dout1[8]
+at 27.67 fF: that version compared the net's capacitance in farads with
+the Liberty limit in picofarads and so buffered no SRAM output. The limit is now read with the
+views' capacitive_load_unit.
+
+Trial e14 (commit bd58a54, 4 threads, 31 min), on the same start: the same 5 repeaters and buffers at
+dout1[8] (27.67 fF) and dout1[20] (27.63 fF). Its check::
+
+   eco setup_wns           0.215        0.215
+   eco hold_wns            0.050        0.051
+   eco slew                   12            0
+   eco capacitance             0            0
+   eco macro_capacitance            2            0
+   eco antenna                 0            0
+   eco open_nets               0            0
+   eco drc                     0            0
+   [INFO FLW-0987] repaired database taken
+
+After its finish, ``signoff run --only electrical,slack`` on e14 passed both: electrical 19 of 19
+items, setup +0.387 ns and hold +0.051 ns. The rest of sign-off was not run on e14. e13 and e14
+are work folders on this machine only; the final run makes the same steps from a clean checkout.

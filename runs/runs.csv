@@ -37,3 +37,5 @@ eco-wB2,commit 6598713,routed repair,0.152,0.0,0.050,,0,,,eco.rst,second round o
 route-12,commit e4c9a67,detailed route,0.386,0.0,0.185,0,0,,,signoff_run12.rst,func at ss on the repair's extraction (kit max rules) before the repair; 68 antenna nets; 165 slew and 4 capacitance misses in the flow SDC; 0 open nets
 eco-12,commit e4c9a67,routed repair + sign-off,0.401,,0.036,0,0,405852,47.7,signoff_run12.rst,SIGNOFF FAIL on electrical only (12 slew pins at ss up to 1.088 ns; one SRAM pin 0.11 fF over); 27 checks pass; antenna 0; port skew 0.281 ns; IR 0.71%; power 145.1 mW; clock-slew 64 pins; flow figures missed; guard bands held
 eco12b,commit e4c9a67,routed repair,0.215,0.0,0.050,,0,,,eco.rst,second round on run 12's repaired database; fanout 4 to 0; slew 12 to 12; stopped in finish and not signed off
+e13,commit c1aed5c + repeaters (first version),routed repair + sign-off,0.387,,0.051,,0,406290,,,,eco.rst,second round on eco12b with repeaters at half the route resistance; slew 12 to 0; sign-off failed electrical only on dout1[8] 27.67 fF (that version buffered no SRAM output: units); 22 min on 8 threads
+e14,commit bd58a54,routed repair + electrical and slack,0.387,,0.051,,0,,,eco.rst,same start as e13; 5 repeaters and buffers at dout1[8] and dout1[20]; slew 12 to 0 and SRAM output capacitance 2 to 0; signoff --only electrical slack passed; 31 min on 4 threads
