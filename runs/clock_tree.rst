@@ -338,3 +338,9 @@ on its 4_cts.odb, placement parasitics):
 
 Sign-off's clocks check passed on run 12's routed database (16 of 16 items), port skew included.
 The transition of the tree's own buffers at ss stays open (make clock-slew, runs/signoff_run12.rst).
+
+Run 13 repeated run 12's tree step (the same log apart from thread count and paths). On its final
+database sign-off's clocks check passed (16 of 16): pix_clk port skew 0.264 ns at ss with a mean
+arrival of 5.154 ns, hclk 0.161 ns, clock pins 118.5 ps at tt. make clock-slew found the same 64 tree
+pins over 0.5 ns at ss (worst 0.665 ns at clkbuf_4_10__f_u_window.u_window_gate.gclk/A), 0.418 ns at
+tt and 0.306 ns at ff.

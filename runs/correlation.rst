@@ -269,3 +269,12 @@ their wire delay within 10% of extraction (31.3%, missed). The same script on th
 before the repair, with the repair's own extraction, reads +0.386 ns, still 0.368 ns from global
 route. Global route was pessimistic by that much in run 12, where it was optimistic by 0.26 ns in
 run 10. The causes stated above for the wire delay are unchanged.
+
+Run 13
+------
+
+make flow-figures in run 13 (runs/signoff_run13.rst): setup WNS at ss in func +0.018 ns at global
+route against +0.450 ns on the final database, 0.432 ns apart (missed), and 423 of 1,319 nets over
+300 um with their wire delay within 10% of extraction (32.1%, missed). The routed database before
+the repair reads +0.386 ns with the repair's own extraction, 0.368 ns from global route, the same as
+run 12, whose global route was the same. Both figures stay open in signoff/pending.

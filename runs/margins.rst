@@ -150,3 +150,49 @@ routed database and the repair's own extraction with the kit's max rules:
 A negative loss is a gain: every stage of run 12 ended with less setup slack than the routed design
 had. Run 10 lost 0.26 to 0.62 ns from each stage; run 12 gained 0.08 to 0.37 ns. One run within the
 bands and one past all of them do not show that the bands are right, only that this run held them.
+
+Run 13
+------
+
+Run 13 (commit bd58a54, runs/signoff_run13.rst) repeated run 12's placement, tree and global-route
+steps, and so their slack. The routed database before its repair reads +0.386 ns with the same
+script and the repair's own extraction (kit max rules), and the final database +0.450 ns on
+sign-off's extraction (make flow-figures). The bands were not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - loss to the routed design before repair (ns)
+     - loss to the final database (ns)
+     - band (ns)
+     - within
+   * - placement
+     - +0.194
+     - -0.192
+     - -0.256
+     - 0.15
+     - yes
+   * - post-tree
+     - +0.310
+     - -0.076
+     - -0.140
+     - 0.05
+     - yes
+   * - global route
+     - +0.018
+     - -0.368
+     - -0.432
+     - 0.00
+     - yes
+   * - detailed route
+     - +0.386
+     -
+     - -0.064
+     - 0.05
+     - yes
+
+As in run 12, every stage ended with less setup slack than the routed design had, so run 13 held
+every band. Sign-off's own setup WNS on the final database is +0.338 ns, 0.112 ns below this
+script's figure on the same extraction; the difference was not traced.

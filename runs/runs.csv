@@ -39,3 +39,5 @@ eco-12,commit e4c9a67,routed repair + sign-off,0.401,,0.036,0,0,405852,47.7,sign
 eco12b,commit e4c9a67,routed repair,0.215,0.0,0.050,,0,,,eco.rst,second round on run 12's repaired database; fanout 4 to 0; slew 12 to 12; stopped in finish and not signed off
 e13,commit c1aed5c + repeaters (first version),routed repair + sign-off,0.387,,0.051,,0,406290,,,,eco.rst,second round on eco12b with repeaters at half the route resistance; slew 12 to 0; sign-off failed electrical only on dout1[8] 27.67 fF (that version buffered no SRAM output: units); 22 min on 8 threads
 e14,commit bd58a54,routed repair + electrical and slack,0.387,,0.051,,0,,,eco.rst,same start as e13; 5 repeaters and buffers at dout1[8] and dout1[20]; slew 12 to 0 and SRAM output capacitance 2 to 0; signoff --only electrical slack passed; 31 min on 4 threads
+route-13,commit bd58a54,detailed route,0.386,0.0,0.186,0,0,,,signoff_run13.rst,12 threads; func at ss on the repair's extraction before the repair (stage script); the repair's own count read +0.203 ns with 198 slew and 4 capacitance misses and 62 antenna nets; 0 open nets; placement to global route repeat run 12
+eco-13,commit bd58a54,routed repair + sign-off,0.338,,0.043,0,0,405903,,signoff_run13.rst,SIGNOFF PASS in both modes at every corner (28 passed); 5 repeaters and 4 SRAM output buffers; slew and capacitance 0; antenna 0; port skew 0.264 ns; IR 0.71%; power 145.1 mW; clock-slew 64 pins and both flow figures missed; guard bands held; 3 h 49 min to the verdict on 12 threads
