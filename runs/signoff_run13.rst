@@ -7,7 +7,8 @@ run 12 is the repair on the routed database (runs/eco.rst): a repeater where hal
 resistance lies on each net whose wire sets the slew, a buffer at each SRAM output above nine tenths
 of its capacitance limit, and SRAM outputs counted against their limit on the net's capacitance.
 
-Sign-off ended at 17:09 with SIGNOFF PASS (3 h 49 min). The project's own checks and make views followed in
+Sign-off ended at 17:09 with SIGNOFF PASS (3 h 49 min). Since two own checks failed on the same
+run, the block is not signed off. The project's own checks and make views followed in
 the same make, which ended at 17:19 with an error because two own checks failed.
 
 The logs of synthesis, placement, the tree step and global route are the same as run 12's on 8
@@ -94,8 +95,8 @@ Sign-off
   u_frame_control.top_rows[5]_reg/D), +1.904 ns at tt, +2.427 ns at ff. Hold: +0.043 ns at ff in
   func and shift (basis[0].u_basis_conv.pair[15]_reg/Q to high_b[4]_reg/SCD). Shift setup +4.373 ns
   at ss.
-- electrical passed (19 of 19): worst slew 0.142 ns at ss (an SRAM address pin), worst SRAM output
-  24.49 fF against 27.56 fF, worst fanout 20 of 20.
+- electrical passed (19 of 19): no pin over its slew, capacitance or fanout limit at any corner or
+  mode; worst SRAM output 24.49 fF against 27.56 fF, worst fanout 20 of 20.
 - clocks passed (16 of 16): port skew 0.264 ns at ss for pix_clk (mean arrival 5.154 ns, 0 of 177
   port registers over) and 0.161 ns for hclk; clock pins 118.5 ps at tt against 150 ps.
 - antenna passed (0 nets); drc passed (0 violations of 236 rules; density not checked); lvs passed
