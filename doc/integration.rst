@@ -10,7 +10,7 @@ The sign-off of run 13 ends with ``SIGNOFF PASS lens_deconv: 28 passed; not appl
 - the clock trees' transition, with 64 of the 10,076 clock-tree pins over 0.5 ns at ss_100C_1v60 (worst 0.665 ns at ``clkbuf_4_10__f_u_window.u_window_gate.gclk/A``) and none at tt_025C_1v80 or ff_n40C_1v95
 - the flow figures, with a global-route WNS of +0.018 ns against +0.450 ns extracted, and wire delay within 10% of extraction on 423 of the 1,319 nets over 300 um.
 
-The block therefore passes every check of the sign-off command but does not yet meet every requirement. The other own checks passed on run 13: the repair's own check, the scan shift simulation, the four-state reset simulation in both release orders and the floorplan check. Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
+The block therefore passes every check of the sign-off command, but it does not yet meet every requirement and is not signed off. The other own checks passed on run 13: the repair's own check, the scan shift simulation, the four-state reset simulation in both release orders and the floorplan check. Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
 
 Views
 -----

@@ -22,7 +22,7 @@ Run 13 is `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit bd58
 | hold, every corner and mode | no negative slack | +0.043 ns at ff, func and shift | +0.036 ns |
 | registers on port paths | within the port skew limit of the mean clock arrival | 0.264 ns at ss against 0.5 ns (pix_clk, 0 of 177 over), 0.161 ns against 0.6 ns (hclk) | 0.281 ns |
 | clock pin transition | 150 ps at tt_025C_1v80 | 118.5 ps | met |
-| clock tree transition (own check) | 0.5 ns at every pin of the tree | 64 pins over at ss, worst 0.665 ns at clkbuf_4_10__f_u_window.u_window_gate.gclk/A; none at tt (0.418 ns) and ff (missed) | 64 pins over at ss, worst 0.666 ns |
+| clock tree transition (own check) | 0.5 ns at every pin of the tree | 64 pins over at ss, worst 0.665 ns at clkbuf_4_10__f_u_window.u_window_gate.gclk/A; none at tt (worst 0.418 ns) or ff (0.306 ns); missed | 64 pins over at ss, worst 0.666 ns |
 | transition, capacitance, fanout | 1.0 ns, Liberty capacitance, 20 | met at every corner and mode (0 pins over any limit); worst SRAM output 24.49 fF against 27.56 fF; fanout at most 20 | 12 slew pins up to 1.088 ns, 1 SRAM pin 0.11 fF over |
 | static IR drop | 2% a rail | 0.71% on VDD (12.8 mV), 0.56% on VSS (10.0 mV) | same |
 | power | (reported) | 145.1 mW at tt with the workload's activity, 106.5 mW of it in the SRAMs | 145.1 mW |
