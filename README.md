@@ -55,7 +55,7 @@ Known weaknesses:
 - Some nets route round the middle macro row on met1 and met2, up to three times their straight length. The repair on the routed database puts a repeater part way along each of them that misses the slew limit (five in run 13). The repair also counts, but cannot remove, buffers that legalization moves far.
 - Detailed routing gives another result at another thread count (run 13 on 12 threads against run 12 on 8), while the stages before it repeat exactly. The thread count is pinned at 12 in flow/config.mk.
 - Two lost-reset mutants survive, active_enable and row_fraction_q: their proofs were not decided within 30 minutes. generated_valid and win_line_first are proved harmless on their units (make formal, runs/rtl_verification.rst); sign-off still counts all four, since its own check is bounded.
-- The hand-off timing models, which leave out the inputs' driving cell, read hold at ff_n40C_1v95 close to zero on some AHB inputs, so the chip's driver on those inputs sets their hold margin (doc/integration.rst).
+- The hand-off timing models, which leave out the inputs' driving cell, read hold at ff_n40C_1v95 only +0.017 ns from ``hwdata[25]`` (sign-off, with its buf_2 driving cell, +0.056 ns), so the chip's driver on that input sets its hold margin (doc/integration.rst).
 - After a frame with illegal settings the next frame is also undefined (the plan says so). `scan_out` is not defined in functional use.
 - The full flow takes about 4 h on 12 threads (run 13: placement 23 min, clock tree 26, global route 41, detailed route 39, repair 66, finish 3, sign-off 31, own checks and views 11).
 
