@@ -148,16 +148,24 @@ clock-report:
 	grep -h -B1 "registers\|clock pins" $(REPORTS)/clock/*.log | grep -v "^--"
 
 # global route against extraction, and setup drift from placement to detailed route
+# Global route and its extraction are compared on one netlist: the global-route database and the
+# routed database before the repair (5_3_fillcell.odb), extracted by the repair's own first session
+# with sign-off's rules. Every stage is timed alone at ss_100C_1v60 by scripts/stage_timing.tcl.
+# The final database, after the repair, is timed on sign-off's extraction for the drift table.
 flow-figures:
 	mkdir -p $(FIGURES)
 	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_OUT=$(FIGURES)/place.txt $(STAGE_TIMING) > $(FIGURES)/place.log
 	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_PROPAGATED=1 STAGE_OUT=$(FIGURES)/cts.txt $(STAGE_TIMING) > $(FIGURES)/cts.log
-	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_PROPAGATED=1 STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_PROPAGATED=1 STAGE_GRT=1 STAGE_OUT=$(FIGURES)/grt.txt \
+		STAGE_NET_DELAYS=$(FIGURES)/grt_net_delays.txt $(STAGE_TIMING) > $(FIGURES)/grt.log
+	STAGE_ODB=$(RESULTS)/5_3_fillcell.odb STAGE_PROPAGATED=1 STAGE_SPEF=$(RESULTS)/5_4_eco_before_slow.spef \
 		STAGE_OUT=$(FIGURES)/route.txt STAGE_NET_DELAYS=$(FIGURES)/route_net_delays.txt $(STAGE_TIMING) > $(FIGURES)/route.log
-	python3 scripts/flow_figures.py $(FLOW_REPORTS)/5_1_grt_figures.txt $(FLOW_REPORTS)/5_1_grt_net_delays.txt \
+	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_PROPAGATED=1 STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+		STAGE_OUT=$(FIGURES)/final.txt $(STAGE_TIMING) > $(FIGURES)/final.log
+	python3 scripts/flow_figures.py $(FIGURES)/grt.txt $(FIGURES)/grt_net_delays.txt \
 		$(FIGURES)/route.txt $(FIGURES)/route_net_delays.txt placement=$(FIGURES)/place.txt \
-		post-tree=$(FIGURES)/cts.txt global-route=$(FLOW_REPORTS)/5_1_grt_figures.txt \
-		detailed-route=$(FIGURES)/route.txt > $(FIGURES)/figures.rst || status=1; \
+		post-tree=$(FIGURES)/cts.txt global-route=$(FIGURES)/grt.txt \
+		detailed-route=$(FIGURES)/route.txt after-repair=$(FIGURES)/final.txt > $(FIGURES)/figures.rst || status=1; \
 	cat $(FIGURES)/figures.rst; exit $${status:-0}
 
 # checks on the placed design, after global placement, legalization and placement repair

@@ -1,7 +1,12 @@
-# Usage: STAGE_ODB=4_cts.odb STAGE_OUT=figures.txt [STAGE_SPEF=ss.spef] [STAGE_PROPAGATED=1]
+# Usage: STAGE_ODB=4_cts.odb STAGE_OUT=figures.txt [STAGE_SPEF=ss.spef | STAGE_GRT=1] [STAGE_PROPAGATED=1]
 #        [STAGE_NET_DELAYS=net_delays.txt] TECH_CONFIG=build/tech/sky130hd/config.mk openroad -exit scripts/stage_timing.tcl
 # Setup and hold at ss_100C_1v60 in the func mode of the sign-off SDC, from a stage's database with
-# the set-up's wire RC (placement estimate) or with extracted parasitics when STAGE_SPEF is given.
+# the set-up's wire RC (placement estimate, or global-route estimate with STAGE_GRT) or with extracted
+# parasitics when STAGE_SPEF is given. One corner is loaded, as sign-off does.
+# The parasitics are in place before the SDC is read, because the SDC takes the port budgets from
+# the register nearest the mean clock arrival, and that choice depends on the stage's wire delays.
+# Read the other way round, as this script did up to run 13, the register was chosen on pin loads
+# alone: run 13's final database then read +0.450 ns at ss, where sign-off reads +0.338 ns.
 set config [read [set channel [open $::env(TECH_CONFIG)]]]
 close $channel
 regexp -line {^export SLOW_LIB_FILES = (.*)$} $config -> libraries
@@ -12,14 +17,20 @@ read_db $::env(STAGE_ODB)
 if {[info exists ::env(STAGE_PROPAGATED)] && $::env(STAGE_PROPAGATED)} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/func.sdc
 if {[info exists ::env(STAGE_SPEF)]} {
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(STAGE_SPEF)] 1]
     read_spef $::env(STAGE_SPEF)
+} elseif {[info exists ::env(STAGE_GRT)] && $::env(STAGE_GRT)} {
+    if {![grt::have_routes]} {
+        error "$::env(STAGE_ODB) holds no global route"
+    }
+    source [file dirname $::env(TECH_CONFIG)]/setRC.tcl
+    estimate_parasitics -global_routing
 } else {
     source [file dirname $::env(TECH_CONFIG)]/setRC.tcl
     estimate_parasitics -placement
 }
+read_sdc constraints/func.sdc
 
 set figures [open $::env(STAGE_OUT) w]
 puts $figures "setup_wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
