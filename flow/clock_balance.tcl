@@ -141,11 +141,20 @@ proc repair_clock_pins {limit rounds name} {
     }
 }
 
+# transition inside the trees
+# Nets of the trees over 0.45 ns at the slow corner on placement parasitics get a larger driver or
+# are split in quadrants (flow/tree_transition.tcl), before the clock pins are buffered and again
+# after, since those buffers load the nets. Run 13's tree step read 0.665 ns on placement parasitics
+# at the pin that the routed layout put at 0.665 ns, and 0.05 ns is left for routes that differ.
+source $::env(FLOW_DIR)/tree_transition.tcl
+repair_tree_transition 0.45 3
+
 # clock pin transition
 # Sign-off holds every clock pin to 150 ps at the typical corner, about 0.19 ns at the slow corner
 # on placement parasitics. Extraction of route-8 put six pins over at 0.19, so pins over 0.17 ns,
 # on long leaf wires and behind the gates, get a buffer beside them.
 repair_clock_pins 0.17 3 clock_pin_buffer
+repair_tree_transition 0.45 3
 
 # port registers at the mean arrival
 # Port budgets count from the mean clock arrival at all registers of the clock, and the registers on
@@ -230,3 +239,6 @@ proc split_clock_fanout {limit} {
 }
 
 split_clock_fanout 20
+
+set remaining [tree_nets_over 0.45]
+utl::info FLW 956 "[llength $remaining] clock nets over 0.45 ns at the slow corner after the balancing"
