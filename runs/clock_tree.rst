@@ -344,3 +344,76 @@ database sign-off's clocks check passed (16 of 16): pix_clk port skew 0.264 ns a
 arrival of 5.154 ns, hclk 0.161 ns, clock pins 118.5 ps at tt. make clock-slew found the same 64 tree
 pins over 0.5 ns at ss (worst 0.665 ns at clkbuf_4_10__f_u_window.u_window_gate.gclk/A), 0.418 ns at
 tt and 0.306 ns at ff.
+
+Tree transition built in the tree step (trial t14)
+--------------------------------------------------
+
+Run 13's 64 tree pins over 0.5 ns at ss_100C_1v60 lie on a few nets, read on its final database with
+sign-off's extraction (work folder x6):
+
+- ``clknet_0_u_window.u_window_gate.gclk``: one clkbuf_16 drives all 16 buffers of the window gate's
+  tree, 530 by 320 um apart, with 0.314 pF of wire and 0.44 pF in all; 0.665 ns at every load.
+- ``clknet_2_0_0_pix_clk`` to ``clknet_2_3_0_pix_clk``: the second level of the pix_clk tree is
+  driven by clkbuf_8 cells over about 1,000 um (0.22 pF); 0.54 to 0.59 ns. The trunk step of the
+  hook made only clkbuf_1 to clkbuf_4 cells larger.
+- ``clknet_4_11_0_pix_clk`` and the first nets of both capture gates: 13 and 8 loads, 0.51 to
+  0.52 ns.
+
+The earlier attempts changed the tree builder's settings for the whole tree (cts-9a, cts-9b) or split
+nets right after the builder, before the rest of the hook loaded them (cts-9c). Commit 003b838 adds a
+step to the hook, after the tree builder and its trunk and long-wire repair: every clock net whose
+slowest load is over 0.45 ns on placement parasitics gets a clkbuf_16 driver if it has a smaller
+buffer, and otherwise its loads are split in quadrants about their median, each behind a clkbuf_16 at
+its loads' centre, so every load of the net gains the same stage (flow/tree_transition.tcl). The step
+runs before the clock pins are buffered and again after, and the port-register and read-clock
+balancing follow it, so they see the finished tree. The limit leaves 0.05 ns for the routed wires:
+run 13's tree step read 0.665 ns on placement parasitics at the pin that its routed layout put at
+0.665 ns.
+
+Trial t14 ran the tree step alone on a copy of run 13's placed database (commit 003b838, flow of
+run 13 otherwise, 12 threads). The step upsized the four clkbuf_8 of the second level and split
+the window gate's first net, both capture gates' first nets and four fourth-level nets in its first
+round; its second and third rounds split two quadrant nets again, and left four quadrant buffers
+with one load each at 0.508 ns (FLW-0954), which the clock-pin buffers that follow then took in. After
+the balancing no clock net was over 0.45 ns (FLW-0956). From make clock-report on t14's 4_cts.odb
+(placement parasitics, the same script and limits as the rows of run 12 above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12 (run 13 the same)
+     - t14
+   * - pix_clk latency at ss, range and mean
+     - 4.26 to 8.79 ns, 5.69 ns
+     - 4.07 to 8.87 ns, 5.40 ns
+   * - port registers over 0.3 ns from the mean at ss
+     - 0 of 177, worst -0.220 ns
+     - 0 of 177, worst +0.160 ns at u_output_stage.read_pointer[3]_reg
+   * - hclk port registers
+     - 0 of 224, worst +0.145 ns
+     - 0 of 224, worst +0.145 ns
+   * - tree pins over 0.5 ns at ss
+     - 50, worst 0.665 ns
+     - 0 of 10,022, worst 0.434 ns at clkbuf_leaf_134_pix_clk/A
+   * - worst tree pin at tt and ff
+     -
+     - 0.291 ns and 0.227 ns
+   * - clock pins at tt
+     - 0 of 5,353 over 150 ps (worst 0.112 ns)
+     - 0 of 5,353 over 150 ps (worst 0.112 ns)
+   * - hold buffers after the tree
+     - 561
+     - 425
+   * - setup and hold after repair (flow SDC, both corners)
+     - +0.01 ns, +0.05 ns
+     - +0.06 ns, +0.03 ns
+   * - clock power at ss, tt, ff
+     - 12.9, 16.1, 18.8 mW
+     - 13.2, 16.4, 19.1 mW
+
+The split puts one more stage in front of both capture gates, so the capture registers come later
+and two read clocks stay further ahead of them after the fourteen buffers that the read-clock step
+allows: bank 0 slice 1 at -0.812 ns and slice 2 at -0.623 ns (run 13: -0.451 and -0.308 ns). The
+clock report puts slice 1's capture registers +0.365 to +0.604 ns after its read clock pin at ss.
+That gives the read data more setup time and takes the same from its hold.

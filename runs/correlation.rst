@@ -278,3 +278,89 @@ route against +0.450 ns on the final database, 0.432 ns apart (missed), and 423 
 300 um with their wire delay within 10% of extraction (32.1%, missed). The routed database before
 the repair reads +0.386 ns with the repair's own extraction, 0.368 ns from global route, the same as
 run 12, whose global route was the same. Both figures stay open in signoff/pending.
+
+Run 13 measured as sign-off times (third attempt)
+-------------------------------------------------
+
+The first two attempts changed the wire RC (the stock layer values on route-8, the fit from run 10
+on). The third looked at the measurement itself, because scripts/stage_timing.tcl had read +0.450 ns
+on run 13's final database where sign-off reads +0.338 ns at ss_100C_1v60 in func, and had read
++0.581 ns on route-8 where sign-off read +0.275 ns.
+
+Cause
+~~~~~
+
+The sign-off SDC takes the port budgets from the register nearest the mean clock arrival
+(``at_mean_arrival``), and it picks that register when the SDC is read. scripts/stage_timing.tcl
+read the SDC before the parasitics, so the register was picked on pin loads alone, and the input
+delays of every port path counted from a register that was not near the mean once the wires were
+in. The flow's own global-route session reads the SDC after its estimate, but it has both corners
+loaded, so the register it picks is the nearest at both corners together. Sign-off loads one corner
+and reads the SDC after the parasitics.
+
+Experiments on run 13's databases (work folder x6, ss_100C_1v60 alone, func SDC, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database and parasitics
+     - SDC read before the parasitics
+     - SDC read after the parasitics
+   * - 5_1_grt.odb, global-route estimate
+     - +0.236 ns
+     - +0.011 ns (the flow's session with both corners: +0.018 ns)
+   * - 5_3_fillcell.odb (routed, before its repair), the repair's first extraction
+     - not run
+     - +0.277 ns
+   * - 6_final.odb, sign-off's extraction
+     - +0.450 ns (make flow-figures of run 13)
+     - +0.338 ns, equal to sign-off's figure
+
+Read in sign-off's order, the script gives sign-off's figure to the picosecond, so the order was the
+cause of the difference that was not traced on route-8. The flow-figures target now times every
+stage in sign-off's order with one corner loaded (scripts/stage_timing.tcl, STAGE_GRT for the
+global-route estimate), and it compares global route with the routed database before the repair.
+These two databases hold one netlist, as the figure asks; the final database holds the repair's
+buffers and resized cells as well.
+
+Figures on run 13
+~~~~~~~~~~~~~~~~~
+
+make flow-figures with the scripts of commit c51d62d on run 13's build (report folder ff13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route
+     - extracted
+     - target
+     - met
+   * - setup WNS, func at ss_100C_1v60 (ns)
+     - +0.011
+     - +0.277 (routed, before the repair)
+     - within 0.3 ns
+     - yes (0.266 ns)
+   * - nets over 300 um with wire delay within 10%
+     - 449 of 1,334
+     -
+     - 90%
+     - no (33.7%)
+
+The estimate is still pessimistic. Global route puts the mean clock arrival at 5.81 ns against
+5.16 ns extracted (each register's arrival 0.56 to 0.82 ns later at the 10th and 90th percentiles),
+because the clock nets have fewer neighbours than the signal nets that the layer values are fitted
+to. The input delay counts from the mean and the capture registers rise with it, so most of that
+cancels on a path; the worst path of the estimate (pix_in_valid to u_frame_control.last_slot[4])
+is 1.1 ns slower in its data than the routed path, of which 0.6 ns lies in the 3 mm input wire into
+a nand2_8.
+
+Wire delay
+~~~~~~~~~~
+
+On the one netlist the estimate over extraction is 0.94 at the median and 0.71 and 1.26 at the 10th
+and 90th percentiles. Scaling every estimate by one factor puts at best 35.8% of the nets within
+10% (a factor of 1.095). A set of layer values acts on long nets almost as one factor, so no layer
+RC of the set-up can bring this figure near 90%; the causes are those stated for route-8 above
+(coupling to each net's neighbours, and OpenRCX's placement of coupling at the ends of straight
+wires). After three attempts this figure stays open in signoff/pending with its figure and cause.

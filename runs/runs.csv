@@ -41,3 +41,5 @@ e13,commit c1aed5c + repeaters (first version),routed repair + sign-off,0.387,,0
 e14,commit bd58a54,routed repair + electrical and slack,0.387,,0.051,,0,,,eco.rst,same start as e13; 5 repeaters and buffers at dout1[8] and dout1[20]; slew 12 to 0 and SRAM output capacitance 2 to 0; signoff --only electrical slack passed; 31 min on 4 threads
 route-13,commit bd58a54,detailed route,0.386,0.0,0.186,0,0,,,signoff_run13.rst,12 threads; func at ss on the repair's extraction before the repair (stage script); the repair's own count read +0.203 ns with 198 slew and 4 capacitance misses and 62 antenna nets; 0 open nets; placement to global route repeat run 12
 eco-13,commit bd58a54,routed repair + sign-off,0.338,,0.043,0,0,405903,,signoff_run13.rst,SIGNOFF PASS in both modes at every corner (28 passed); 5 repeaters and 4 SRAM output buffers; slew and capacitance 0; antenna 0; port skew 0.264 ns; IR 0.71%; power 145.1 mW; clock-slew 64 pins and both flow figures missed; guard bands held; 3 h 49 min to the verdict on 12 threads
+x6,commit c51d62d scripts on run 13's databases,flow figures measured again,0.277,0.0,0.186,,,,,correlation.rst,ss alone and parasitics read before the SDC as sign-off does; global route +0.011 against routed before its repair +0.277 (0.266 apart; met); final database +0.338 equal to sign-off; wire delay within 10% on 449 of 1334 nets (33.7%; missed; best single factor 35.8%)
+t14,commit 003b838 on run 13's placed database,post-tree,0.06,0.0,0.03,,,,,clock_tree.rst,tree step alone; tree transition step upsized 4 clkbuf_8 and split 9 nets; 0 tree pins over 0.5 ns at ss on placement parasitics (worst 0.434; run 13 50 and 0.665); port registers within +0.160 ns; 425 hold buffers (561); read clocks of bank 0 slices 1 and 2 at -0.812 and -0.623 ns from their capture registers; flow SDC both corners
