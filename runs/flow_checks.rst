@@ -38,3 +38,12 @@ run on the placed netlist with stitched chains, passed with the project's four e
 
 The early run takes about 4 minutes and the flow to placement about 25, most of it the
 timing-driven global placement (15 minutes), so the CI flow exceeds its 20-minute aim.
+
+Stage timing on a bad input
+---------------------------
+
+scripts/stage_timing.tcl with STAGE_GRT=1 times a database on its global-route estimate, and stops
+if the database holds no global route rather than timing it without wires. Given trial t14's
+4_cts.odb, which has no global route, it exited with status 1, wrote no figures, and printed::
+
+   Error: stage_timing.tcl, 32 /var/cache/t14/flow/results/sky130hd/lens_deconv/base/4_cts.odb holds no global route
