@@ -364,3 +364,42 @@ and 90th percentiles. Scaling every estimate by one factor puts at best 35.8% of
 RC of the set-up can bring this figure near 90%; the causes are those stated for route-8 above
 (coupling to each net's neighbours, and OpenRCX's placement of coupling at the ends of straight
 wires). After three attempts this figure stays open in signoff/pending with its figure and cause.
+
+Run 14
+------
+
+Run 14 (commit 003b838, the flow of run 13 with the tree step of runs/clock_tree.rst) is the first
+full run whose flow figures come from the scripts of c51d62d. Global route read -0.102 ns at
+ss_100C_1v60 alone and the routed database before its repair +0.335 ns, 0.437 ns apart, so the WNS
+figure misses again. Its repair at global route stopped at -0.101 ns on the pixel input path, where
+run 13's had reached +0.011 ns.
+
+The path is the same in both databases, pix_in_valid to u_frame_control.last_slot[1]_reg, at
+-0.102 ns on the estimate and +0.559 ns extracted. The estimate puts the reference register of the
+input delay 0.693 ns later and the capture register 0.697 ns later, which cancels. The data path is
+6.018 ns on the estimate and 5.363 ns extracted, and half of that difference lies at the 2 mm input
+net net12310, which the detailed router laid on met1 (1,661 um) and met2 (322 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net12310
+     - global route
+     - extracted
+   * - wire capacitance
+     - 0.334 pF
+     - 0.212 pF (0.107 fF/um)
+   * - delay of its driver, wire12319 (buf_16)
+     - 0.607 ns
+     - 0.540 ns
+   * - delay of its load, _58579_ (nand2_8), wire included
+     - 0.930 ns
+     - 0.677 ns
+
+The fitted met1 capacitance is 0.173 fF/um, the median of all signal nets. This net runs along the
+edge of a macro channel with few neighbours, so its coupling is a third below that, in the same way as
+the clock trunks (0.172 against 0.212 fF/um on met3). The figure then depends on which path each
+side finds worst: on run 13 the repair at global route had mended this path to +0.011 ns, on run 14
+it stopped 0.1 ns short. A fit of long nets alone, or of nets by their neighbours, would be the next
+attempt. It changes the estimate of every stage and needs a full run, so it was not tried in this
+session.
