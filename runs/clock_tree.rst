@@ -417,3 +417,40 @@ and two read clocks stay further ahead of them after the fourteen buffers that t
 allows: bank 0 slice 1 at -0.812 ns and slice 2 at -0.623 ns (run 13: -0.451 and -0.308 ns). The
 clock report puts slice 1's capture registers +0.365 to +0.604 ns after its read clock pin at ss.
 That gives the read data more setup time and takes the same from its hold.
+
+Run 14
+------
+
+Run 14 built the tree of trial t14 (the same tree-step log). On its final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13
+     - run 14
+   * - tree pins over 0.5 ns at ss (make clock-slew, sign-off's extraction)
+     - 64, worst 0.665 ns
+     - 0 of 10,080, worst 0.472 ns at clkbuf_leaf_104_pix_clk/A
+   * - worst tree pin at tt and ff
+     - 0.418 and 0.306 ns
+     - 0.311 and 0.231 ns
+   * - pix_clk port skew at ss (sign-off)
+     - 0.264 ns, mean arrival 5.154 ns
+     - 0.310 ns at u_output_stage.read_pointer[3]_reg, mean arrival 4.922 ns
+   * - hclk port skew at ss (sign-off)
+     - 0.161 ns
+     - 0.151 ns
+   * - clock pins at tt (sign-off)
+     - 118.5 ps
+     - 123.8 ps
+   * - clock power at tt with the workload (sign-off)
+     - not taken
+     - 17.8 mW
+   * - hold buffers after the tree
+     - 561
+     - 425
+
+The tree transition that the specification asks for is met at every corner and mode, built in the
+tree step and not repaired on the routed layout. The port skew rose by 46 ps and stays within its
+0.5 ns limit.

@@ -43,3 +43,5 @@ route-13,commit bd58a54,detailed route,0.386,0.0,0.186,0,0,,,signoff_run13.rst,1
 eco-13,commit bd58a54,routed repair + sign-off,0.338,,0.043,0,0,405903,,signoff_run13.rst,SIGNOFF PASS in both modes at every corner (28 passed); 5 repeaters and 4 SRAM output buffers; slew and capacitance 0; antenna 0; port skew 0.264 ns; IR 0.71%; power 145.1 mW; clock-slew 64 pins and both flow figures missed; guard bands held; 3 h 49 min to the verdict on 12 threads
 x6,commit c51d62d scripts on run 13's databases,flow figures measured again,0.277,0.0,0.186,,,,,correlation.rst,ss alone and parasitics read before the SDC as sign-off does; global route +0.011 against routed before its repair +0.277 (0.266 apart; met); final database +0.338 equal to sign-off; wire delay within 10% on 449 of 1334 nets (33.7%; missed; best single factor 35.8%)
 t14,commit 003b838 on run 13's placed database,post-tree,0.06,0.0,0.03,,,,,clock_tree.rst,tree step alone; tree transition step upsized 4 clkbuf_8 and split 9 nets; 0 tree pins over 0.5 ns at ss on placement parasitics (worst 0.434; run 13 50 and 0.665); port registers within +0.160 ns; 425 hold buffers (561); read clocks of bank 0 slices 1 and 2 at -0.812 and -0.623 ns from their capture registers; flow SDC both corners
+route-14,commit 003b838,detailed route,0.335,0.0,0.233,0,0,,,signoff_run14.rst,12 threads; func at ss on the repair's first extraction (stage script in sign-off's order); global route -0.102 (0.437 apart); the repair's own count read +0.207 with 134 slew and 1 capacitance and 2 SRAM output misses and 73 antenna nets; 0 open nets; placement repeats run 13
+eco-14,commit 003b838,routed repair + sign-off,0.361,,0.049,0,0,404686,,signoff_run14.rst,SIGNOFF PASS in both modes at every corner (28 passed); 4 repeaters and 3 SRAM output buffers; antenna 0; port skew 0.310 ns; IR 0.71%; power 145.5 mW; clock-slew passed (0 tree pins over 0.5 ns; worst 0.472 at ss); flow figures missed (0.437 ns and 32.9%); guard bands held
