@@ -4,60 +4,60 @@
 
 ![routed layout](runs/layout.png)
 
-The routed layout of run 13: the nine line-buffer SRAMs in three rows of three, the coefficient SRAM in the south-east, the placed cells (blue) and the wires of the clock trees (red).
+The routed layout of run 14: the nine line-buffer SRAMs in three rows of three, the coefficient SRAM in the south-east, the placed cells (blue) and the wires of the clock trees (red).
 
-The design is **not signed off**. Run 13, `make signoff` from a clean checkout of commit bd58a54, ended in SIGNOFF PASS from the sign-off command for lens_deconv in both modes at every corner, but two of the project's own checks failed on the same run: the clock-tree transition of 0.5 ns at ss (64 tree pins over) and both flow figures. The block counts as signed off only when both pass as well. They stand in signoff/pending with their figures. The RTL is frozen at commit c4bd81a and passes its bench, coverage and mutants.
+The design is **not signed off**. Run 14, `make signoff` from a clean checkout of commit 003b838, ended in SIGNOFF PASS from the sign-off command for lens_deconv in both modes at every corner, and every own check passed on the same run but one: both flow figures missed. The block counts as signed off only when that check passes as well. It stands in signoff/pending with its figures and cause. The RTL is frozen at commit c4bd81a and passes its bench, coverage and mutants.
 
 ## Targets and results
 
-Run 13 is `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit bd58a54 with an empty build/, on 12 threads, not touched while it ran (3 h 49 min to the sign-off verdict, runs/signoff_run13.rst, runs/signoff.csv). Run 12 (flow of commit e4c9a67, fast-forwarded during its detailed route) is the previous full run; it failed sign-off on electrical alone.
+Run 14 is `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 003b838 with an empty build/, on 12 threads, not touched while it ran (4 h 37 min to the sign-off verdict, 4 h 50 min with the own checks and views; runs/signoff_run14.rst, runs/signoff.csv). Its flow differs from run 13's in the clock-tree step only, which now finishes the trees to 0.45 ns at ss before it balances them (runs/clock_tree.rst). Run 13 (commit bd58a54) is the previous full run.
 
-| target | specification | run 13 (commit bd58a54) | run 12 (flow of commit e4c9a67) |
+| target | specification | run 14 (commit 003b838) | run 13 (commit bd58a54) |
 |---|---|---|---|
 | pixel rate | 80 Mpixel/s, one pixel a clock | 1.0 pixel a clock at 12.5 ns (bench, test=workload) | same |
 | latency | at most 3 lines + 24 clocks | 3 lines + 18 clocks | same |
-| size | about 40,000 cells, ten SRAMs | 44,010 cells at synthesis, 405,903 um2 of cells | 44,010 cells, 405,852 um2 |
+| size | about 40,000 cells, ten SRAMs | 44,010 cells at synthesis, 404,686 um2 of cells | 44,010 cells, 405,903 um2 |
 | outline | fixed at RTL freeze: 3238.26 x 2158.84 um | 6,990,885 um2, goal met; floorplan check passes (0 findings) | same |
-| setup, func, every corner | no negative slack | +0.338 ns at ss, +1.904 ns at tt, +2.427 ns at ff | +0.401, +1.903, +2.425 ns |
-| hold, every corner and mode | no negative slack | +0.043 ns at ff, func and shift | +0.036 ns |
-| registers on port paths | within the port skew limit of the mean clock arrival | 0.264 ns at ss against 0.5 ns (pix_clk, 0 of 177 over), 0.161 ns against 0.6 ns (hclk) | 0.281 ns |
-| clock pin transition | 150 ps at tt_025C_1v80 | 118.5 ps | met |
-| clock tree transition (own check) | 0.5 ns at every pin of the tree | 64 pins over at ss, worst 0.665 ns at clkbuf_4_10__f_u_window.u_window_gate.gclk/A; none at tt (worst 0.418 ns) or ff (0.306 ns); missed | 64 pins over at ss, worst 0.666 ns |
-| transition, capacitance, fanout | 1.0 ns, Liberty capacitance, 20 | met at every corner and mode (0 pins over any limit); worst SRAM output 24.49 fF against 27.56 fF; fanout at most 20 | 12 slew pins up to 1.088 ns, 1 SRAM pin 0.11 fF over |
-| static IR drop | 2% a rail | 0.71% on VDD (12.8 mV), 0.56% on VSS (10.0 mV) | same |
-| power | (reported) | 145.1 mW at tt with the workload's activity, 106.5 mW of it in the SRAMs | 145.1 mW |
+| setup, func, every corner | no negative slack | +0.361 ns at ss, +1.904 ns at tt, +2.427 ns at ff | +0.338, +1.904, +2.427 ns |
+| hold, every corner and mode | no negative slack | +0.049 ns at ff, func and shift | +0.043 ns |
+| registers on port paths | within the port skew limit of the mean clock arrival | 0.310 ns at ss against 0.5 ns (pix_clk, 0 of 177 over), 0.151 ns against 0.6 ns (hclk) | 0.264 ns, 0.161 ns |
+| clock pin transition | 150 ps at tt_025C_1v80 | 123.8 ps | 118.5 ps |
+| clock tree transition (own check) | 0.5 ns at every pin of the tree | 0 of 10,080 pins over at every corner and mode; worst 0.472 ns at ss, 0.311 ns at tt, 0.231 ns at ff; met | 64 pins over at ss, worst 0.665 ns; missed |
+| transition, capacitance, fanout | 1.0 ns, Liberty capacitance, 20 | met at every corner and mode (0 pins over any limit); worst SRAM output 24.06 fF against 27.56 fF; fanout at most 20 | met |
+| static IR drop | 2% a rail | 0.71% on VDD (12.9 mV), 0.56% on VSS (10.1 mV) | same |
+| power | (reported) | 145.5 mW at tt with the workload's activity, 106.5 mW of it in the SRAMs, 17.8 mW in the clock network | 145.1 mW |
 | DRC, LVS | clean | DRC 0, LVS matched, 0 open nets | same |
 | antenna | clean | 0 nets over the ratio | 0 |
 | scan | eight chains | 686 to 687 flops on pix_clk, 432 on hclk; shift simulation passes through all 8 chains (5,235 flops) | same |
 | four-state reset | no unknown output after reset | passes, either reset released first (make fourstate) | passes |
-| global-route WNS against extraction | within 0.3 ns | +0.018 against +0.450 ns on the final database, 0.432 ns apart (missed) | 0.493 ns apart (missed) |
-| wire delay of nets over 300 um | 90% within 10% of extraction | 32.1% (423 of 1,319, missed) | 31.3% |
-| stage guard bands | final run within each band | held at every stage: no stage lost setup to the routed design (placement +0.194, post-tree +0.310, global route +0.018, routed +0.386 before its repair, final +0.450 ns; runs/margins.rst) | held |
+| global-route WNS against extraction | within 0.3 ns | -0.102 ns against +0.335 ns on the routed database before its repair, 0.437 ns apart (missed) | 0.266 ns apart when measured the same way (met); 0.432 ns as run 13 measured it |
+| wire delay of nets over 300 um | 90% within 10% of extraction | 32.9% (436 of 1,325, missed) | 33.7% measured the same way, 32.1% as run 13 measured it |
+| stage guard bands | final run within each band | held at every stage: no stage lost setup to the routed design (placement +0.194, post-tree +0.052, global route -0.102, routed +0.335 before its repair, final +0.361 ns; runs/margins.rst) | held |
 | hand-off views | built by make views | every view built (GDS, abstract, netlists, SPEF and Liberty at three corners, port SDC for both modes) | every view built |
 
-The SRAM views are typical only, so every timing figure that rests on them is an estimate.
+The SRAM views are typical only, so every timing figure that rests on them is an estimate. The flow figures of both runs in the "measured the same way" entries come from the stage script of commit c51d62d, which times every stage with one corner loaded and reads the parasitics before the SDC, as sign-off does (runs/correlation.rst).
 
 ## Release 1.0
 
-Release 1.0 is the flow and design of commit bd58a54, and its figures come from run 13. It is **not signed off**, for the two own checks above. The commits after it change README.md, doc/integration.rst, files in runs/ (runs/signoff.csv is the record that run 13 wrote) and the figures of the two rows of signoff/pending, whose items stay the same. No stage of the flow reads any of them. `signoff run signoff/lens_deconv.toml --release` on run 13's database, from this checkout, passed every check of the sign-off command, the lock and the record among them (SIGNOFF PASS, 30 passed; runs/release_run13.rst). The release is still not signed off, because the two own checks failed on run 13.
+Release 1.0 is the flow and design of commit 003b838, and its figures come from run 14. It is **not signed off**, because the flow figures failed on run 14. The commits after it change README.md, doc/, files in runs/ (runs/signoff.csv is the record that run 14 wrote) and signoff/pending. No stage of the flow reads any of them. `signoff run signoff/lens_deconv.toml --release` on run 14's database, from this checkout, passed every check of the sign-off command, the lock and the record among them (SIGNOFF PASS, 30 passed; runs/release_run14.rst). The release is still not signed off, because the flow figures failed on run 14.
 
 ## What is open
 
-signoff/pending lists what is open on run 13, each with its figure:
+signoff/pending lists what is open on run 14:
 
-- Clock tree transition: the tree's own buffers reach 0.665 ns (64 pins over 0.5 ns) at ss, on the branch behind the window's clock gate. Three tree attempts are recorded; the trees that met 0.5 ns lost setup (runs/clock_tree.rst).
-- Flow figures: global-route WNS is 0.432 ns from the extracted WNS of the final database, which the repair on the routed database moves, and the wire delay of long nets follows neither the stock layer RC (route-8) nor the fit to this block's extraction (runs 10, 12 and 13: 32.1% within 10% on run 13). No third set-up was tried (runs/correlation.rst, runs/margins.rst).
+- Flow figures. Global route reads -0.102 ns where the routed database before its repair reads +0.335 ns, and the wire delay of long nets is within 10% of extraction on 32.9% of them. Three attempts were made: the stock layer RC (route-8), the layer RC fitted to this block's extraction (runs 10 to 14), and the measurement in sign-off's own order (run 13 then read 0.266 ns apart, met). On run 14 the worst estimated path is the pixel input path, whose 2 mm met1 input net extracts a third below the fitted capacitance because it has few neighbours. No set of layer values can move the wire-delay figure past 35.8%, the best that a single factor on every estimate reaches (runs/correlation.rst). A fit of long nets alone would be the next attempt, and it needs a full run.
 
 Known weaknesses:
 
-- Inside ``pix_clk`` the registers spread over 4.2 ns of clock latency at ss, between the gated branches and the free registers, which hold buffers absorb.
+- Inside ``pix_clk`` the registers spread over about 4.8 ns of clock latency at ss, between the gated branches and the free registers, which hold buffers absorb.
+- The tree step's quadrant split puts one more stage in front of both capture gates, so the read clocks of bank 0 slices 1 and 2 stay 0.81 and 0.62 ns ahead of their capture registers after the 14 buffers that the read-clock step allows (run 13: 0.45 and 0.31 ns). The read data gains that much setup time and loses it from hold.
 - The scan chains start and end on registers with no clock gate ahead of them. In chains 1 to 6 the ends lie 400 to 600 um south of where those chains used to start and end, so the chains carry a few long scan wires.
-- Some nets route round the middle macro row on met1 and met2, up to three times their straight length. The repair on the routed database puts a repeater part way along each of them that misses the slew limit (five in run 13). The repair also counts, but cannot remove, buffers that legalization moves far.
+- Some nets route round the middle macro row on met1 and met2, up to three times their straight length, and the pixel input nets run up to 2 mm on met1. The repair on the routed database puts a repeater part way along each net that misses the slew limit (four in run 14). The repair also counts, but cannot remove, buffers that legalization moves far.
 - Detailed routing gives another result at another thread count (run 13 on 12 threads against run 12 on 8), while the stages before it repeat exactly. The thread count is pinned at 12 in flow/config.mk.
 - Two lost-reset mutants survive, active_enable and row_fraction_q: their proofs were not decided within 30 minutes. generated_valid and win_line_first are proved harmless on their units (make formal, runs/rtl_verification.rst); sign-off still counts all four, since its own check is bounded.
-- The hand-off timing models, which leave out the inputs' driving cell, read hold at ff_n40C_1v95 only +0.017 ns from ``hwdata[25]`` (sign-off, with its buf_2 driving cell, +0.056 ns), so the chip's driver on that input sets its hold margin (doc/integration.rst).
+- The hand-off timing models leave out the inputs' driving cell, so the chip's driver on each input sets its hold margin (doc/integration.rst).
 - After a frame with illegal settings the next frame is also undefined (the plan says so). `scan_out` is not defined in functional use.
-- The full flow takes about 4 h on 12 threads (run 13: placement 23 min, clock tree 26, global route 41, detailed route 39, repair 66, finish 3, sign-off 31, own checks and views 11).
+- The full flow takes about 4 h 50 min on 12 threads (run 14: placement 24 min, clock tree 25, global route 52, detailed route 58, repair 77, finish 6, sign-off 34, own checks and views 14), with a trial sharing the machine during its first 80 minutes.
 
 ## Contents
 
