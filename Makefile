@@ -71,8 +71,21 @@ picture-routed:
 cts: tech
 	$(ORFS) cts
 
-route: tech
+# Global route, the repair on its own estimate in a session of its own (flow/grt_repair.tcl), which
+# writes 5_1_grt.odb again, and detailed route.
+GRT_REPAIR_DONE := $(RESULTS)/5_1_grt_repair.done
+define route_stages
+	$(ORFS) grt
+	$(MAKE) --no-print-directory $(GRT_REPAIR_DONE)
 	$(ORFS) route
+endef
+
+$(GRT_REPAIR_DONE): $(RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	touch $@
+
+route: tech
+	$(route_stages)
 
 # repair on the routed database, once after each detailed route
 ECO_DONE := $(RESULTS)/5_4_eco.done
@@ -97,11 +110,11 @@ $(ECO_DONE): $(RESULTS)/5_3_fillcell.odb
 	touch $@
 
 $(RESULTS)/5_3_fillcell.odb: | tech
-	$(ORFS) route
+	$(route_stages)
 
 # A refused repair leaves the routed database as it was, and make signoff reports it.
 final: tech
-	$(ORFS) route
+	$(route_stages)
 	$(MAKE) --no-print-directory eco || echo "eco: repair on the routed database failed or was refused"
 	$(ORFS) finish
 

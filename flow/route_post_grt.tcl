@@ -82,26 +82,15 @@ foreach net $kept_nets { $net setDoNotTouch 1 }
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
-report_long_net_layers [ord::get_db_block] 300 $::env(REPORTS_DIR)/5_1_grt_long_net_layers_repaired.txt
 
-# timing at global route, in the sign-off mode
-# The flow times scan_en and test_mode free. The functional case analysis is applied for these
-# figures only and taken off again before the database and its SDC are written.
+# The SDC that the stage writes is the sign-off SDC read on the global-route estimate, with scan_en
+# and test_mode left free as in the rest of the flow. The database and this SDC go on to
+# flow/grt_repair.tcl, which repairs them on their own estimate in a session of its own and writes
+# the stage's timing figures.
 estimate_parasitics -global_routing
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 set test_ports [get_ports {scan_en test_mode}]
 set scan_free $::env(FLOW_SCAN_FREE)
 unset ::env(FLOW_SCAN_FREE)
 read_sdc $::env(LENS_SDC)
 set ::env(FLOW_SCAN_FREE) $scan_free
-set figures [open $::env(REPORTS_DIR)/5_1_grt_figures.txt w]
-puts $figures "setup_wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
-puts $figures "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
-puts $figures "setup_tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
-close $figures
-source $::env(PROJECT_DIR)/scripts/net_delays.tcl
-write_net_delays $::env(REPORTS_DIR)/5_1_grt_net_delays.txt
 unset_case_analysis $test_ports
-report_worst_slack -max
-report_worst_slack -min
