@@ -28,12 +28,7 @@ if {![grt::have_routes]} {
     utl::error FLW 962 "5_1_grt.odb holds no global route"
 }
 
-proc legalize_routed {} {
-    global_route -start_incremental
-    detailed_placement -max_displacement {2000 400}
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair.rpt
-    estimate_parasitics -global_routing
-}
+source $::env(FLOW_DIR)/grt_common.tcl
 
 # setup and the slew and capacitance pins over their limits, in the flow's session (both corners,
 # flow SDC); the timer's fanout count stopped this session with signal 11, so fanout is left to the
@@ -57,19 +52,12 @@ repair_timing_helper -setup
 legalize_routed
 report_stage_misses "after setup repair"
 
-set block [ord::get_db_block]
-set kept_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
-foreach net $kept_nets { $net setDoNotTouch 0 }
-if {[catch {repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion} message]} {
-    utl::warn FLW 964 "antenna repair after the repair on the estimate stopped: $message"
-    legalize_routed
-}
-foreach net $kept_nets { $net setDoNotTouch 1 }
+antenna_round 3 964 "antenna repair after the repair on the estimate"
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_repair_antennas.log
 global_connect
 source $::env(PROJECT_DIR)/scripts/net_layers.tcl
-report_long_net_layers $block 300 $::env(REPORTS_DIR)/5_1_grt_long_net_layers_repaired.txt
+report_long_net_layers [ord::get_db_block] 300 $::env(REPORTS_DIR)/5_1_grt_long_net_layers_repaired.txt
 
 # timing at global route, in the sign-off mode
 # The flow times scan_en and test_mode free. The functional case analysis is applied for these
@@ -78,11 +66,7 @@ estimate_parasitics -global_routing
 report_stage_misses "after antenna repair"
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-set test_ports [get_ports {scan_en test_mode}]
-set scan_free $::env(FLOW_SCAN_FREE)
-unset ::env(FLOW_SCAN_FREE)
-read_sdc $::env(LENS_SDC)
-set ::env(FLOW_SCAN_FREE) $scan_free
+set test_ports [read_signoff_sdc]
 set figures [open $::env(REPORTS_DIR)/5_1_grt_figures.txt w]
 puts $figures "setup_wns_ns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $figures "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]"

@@ -1,12 +1,5 @@
 # repair on global-route parasitics
-# The flow's own repair at this stage is skipped, because its legalization cannot move a repeater
-# that it placed over an SRAM (DPL-0036). The same steps run here with room for those moves.
-proc legalize_routed {} {
-    global_route -start_incremental
-    detailed_placement -max_displacement {2000 400}
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-    estimate_parasitics -global_routing
-}
+source $::env(FLOW_DIR)/grt_common.tcl
 
 # long nets by layer, before any repair (the met1 share is one of the plan's figures)
 source $::env(PROJECT_DIR)/scripts/net_layers.tcl
@@ -26,20 +19,8 @@ repair_timing_helper -hold
 set_dont_use $::env(HOLD_BUFFER_CELLS)
 legalize_routed
 
-# antennas
-# The SRAM views carry gate area on their inputs, so nets into them are judged as well. Diodes are
-# placed with a 30% margin on the ratio to leave room for the detailed router's detours.
-# Diodes for the SRAM pins can land where no site is near enough for the repair's own legalizer
-# (DPL-0036), so they are legalized here with more room when that happens.
-# The nets into the SRAM pins are kept from repair (flow/sram_inputs.tcl), and a diode on one of them
-# stopped the whole repair (ODB-0373), so they are freed for it and kept again afterwards.
-set kept_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
-foreach net $kept_nets { $net setDoNotTouch 0 }
-if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
-    utl::warn FLW 960 "antenna repair stopped: $message"
-    legalize_routed
-}
-foreach net $kept_nets { $net setDoNotTouch 1 }
+# antennas (flow/grt_common.tcl)
+antenna_round 5 960 "antenna repair"
 
 # design repair once more, with the diodes in
 # On run 14 the diodes of the antenna repair left 210 slew, 15 fanout and 5 SRAM output capacitance
@@ -73,12 +54,7 @@ utl::info FLW 973 "$macro_buffers SRAM outputs above nine tenths of their capaci
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
-foreach net $kept_nets { $net setDoNotTouch 0 }
-if {[catch {repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion} message]} {
-    utl::warn FLW 961 "second antenna repair stopped: $message"
-    legalize_routed
-}
-foreach net $kept_nets { $net setDoNotTouch 1 }
+antenna_round 3 961 "second antenna repair"
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
@@ -88,9 +64,4 @@ global_connect
 # flow/grt_repair.tcl, which repairs them on their own estimate in a session of its own and writes
 # the stage's timing figures.
 estimate_parasitics -global_routing
-set test_ports [get_ports {scan_en test_mode}]
-set scan_free $::env(FLOW_SCAN_FREE)
-unset ::env(FLOW_SCAN_FREE)
-read_sdc $::env(LENS_SDC)
-set ::env(FLOW_SCAN_FREE) $scan_free
-unset_case_analysis $test_ports
+unset_case_analysis [read_signoff_sdc]
