@@ -216,3 +216,71 @@ the old guides. The effect is a pessimistic estimate on these nets and one diode
 needed. Taking the guides off such a net before the incremental route ends would make it routed
 again; that was not tried, so the flow of release 1.1 keeps the behaviour.
 
+
+Repair on the estimate after the antenna rounds (trials r17a to r17c, h17)
+--------------------------------------------------------------------------
+
+Read on run 16's 5_1_grt.odb and its stage log. The stage's setup repair reached +0.009 ns in the
+flow's session (both corners, flow SDC), but the database that the stage wrote read -0.101 ns: the
+diodes of the antenna rounds, the second design repair (on placement estimates) and the SRAM output
+buffers came after the setup repair, and nothing repaired setup after them. The stage's end report
+also listed 138 pins over the slew limit on its own estimate, among them:
+
+- net9160 (driver place9169, buf_4, 7 loads) and net10827 (place10836, buf_4, 3 loads): bounding
+  boxes of 64 x 713 um and 145 x 800 um, route guides of 2,767 and 2,636 um, slews of 2.16 and
+  2.09 ns. net14070 and net14083 (clkbuf_16 drivers) are of the same kind, 2,712 and 2,622 um of
+  guides for spans of 124 x 457 and 48 x 664 um. These are the detours round the middle macro row.
+  The second design repair runs on placement estimates, which see the span and not the detour.
+- the 2 mm pixel input nets, driven by the buf_16 repeaters wire12319 (pix_in_valid, 0.350 pF,
+  1.12 ns at _58579_/B) and wire12323 (pix_in_line_start, 0.354 pF, 1.18 ns at _58583_/A).
+
+On run 16's routed database before its repair the worst path is pix_in_frame_start to
+u_frame_control.write_slot[2]_reg at +0.350 ns. On the global-route estimate that endpoint read
++0.025 ns through pix_in_line_start and its 1.18 ns input slew, and the worst endpoint,
+last_slot[1]_reg, read -0.102 ns through pix_in_valid, where the routed database reads +0.515 ns.
+
+Trials on copies of run 16's 5_1_grt.odb, each a session of its own (OpenROAD through ORFS's run
+target, figures of the flow's session unless func is named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - steps
+     - setup before and after (ns)
+     - result
+   * - r17a, margin 0.0
+     - setup repair at the stage's band
+     - -0.101 to +0.018; func +0.027
+     - 2 buffers, 3 resized; the 138 slew pins stay
+   * - r17a, margin 0.1
+     - setup repair at 0.1 ns
+     - -0.101 to +0.027; func +0.027
+     - stopped on write_slot[2]_reg behind the 1.18 ns input slew; not taken, since the band of the
+       stage is 0.00 ns (runs/margins.rst)
+   * - r17b (commit 8c41e3a)
+     - flow/grt_repair.tcl: design repair on the global-route estimate, setup repair at the band,
+       one antenna round
+     - -0.101 to -0.055 after the design repair, +0.018 after the setup repair and the antenna
+       round; func +0.019
+     - design repair: 28 slew, 3 fanout and 2 capacitance misses (nets), 31 buffers on 25 nets, 20
+       cells resized; slew pins 138 to 0; setup repair: 5 cells resized, 1 pin swap; antenna round:
+       11 nets, 14 jumpers and 5 diodes, 0 nets left; two SRAM outputs stay over their capacitance
+       limit on the estimate (0.08 and 0.07 pF), the two with stale guides (section above)
+   * - r17c (commit 51b0384)
+     - r17b with the procedures shared with the hook (flow/grt_common.tcl)
+     - as r17b
+     - log equal to r17b's but for times and paths; same figures
+   * - h17 (commit 51b0384)
+     - the stage's hook itself, sourced on run 16's 5_1_grt.odb, to run the shared procedures once
+     - not a figure: the database had been repaired once already
+     - ran to its end and wrote its database
+
+The design repair on global-route parasitics ran in these sessions, where in the stage's own
+session it had stopped on EST-0104 (inconsistent parasitics state) once the diodes were in (trial
+g15d): a session that reads the stage's database starts with the global route and its parasitics
+consistent. The antenna round comes last, after both repairs. make flow-figures' own script
+(scripts/stage_timing.tcl) read r17b's database at +0.018 ns in func at ss_100C_1v60 alone, worst
+endpoint u_frame_control.in_flight[3]_reg through pix_in_valid. Against run 16's routed +0.350 ns
+that would be 0.332 ns apart (run 14: 0.437), if the routed database kept its worst path; the routed
+figure comes from a detailed route of this database (below) and from the final run.

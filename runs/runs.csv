@@ -55,3 +55,4 @@ run-15,commit c0c355c fast-forwarded to 4d9eb79 before the global-route hook,glo
 g15e,commit 8e6d5b4 on run 15's tree (log equal to run 14's),global and detailed route,-0.101,-0.388,-0.004,0,,,,long_wires.rst,second design repair on placement estimates inside an incremental route (21 buffers on 17 nets); 25 SRAM outputs buffered; 139 more diodes; end-of-stage report 138 slew 3 fanout 4 capacitance misses (run 14: 200 15 14); 58 min; detailed route 43 min at 12 threads with 0 violations; routed before repair +0.225 setup +0.025 hold with 121 slew 0 capacitance 0 SRAM output 3 fanout 66 antenna (run 14: 134 1 2 15 73); the routed repair changed 736 cells and routed 1398 nets again (run 14: 883 and 1496); stopped there
 run-16,commit 7de934c,signoff (routed repair refused),0.350,0.000,0.025,0,0,402808,47.7,signoff_run16.rst,make signoff from a fresh clone with the lock compared; logs equal to run 14's through the tree and to g15e's through global route; detailed route 41 min: 121 slew 3 fanout 71 antenna before repair; the routed repair (741 cells 1380 nets; slew and antenna to 0) was refused by its check for fanout 3 to 4 counted with diodes; SIGNOFF FAIL on antenna and electrical; flow figures 0.452 ns apart and 33.0%
 run-16r,commit 2d692f7 on run 16's build,routed repair check and finish again,0.371,0.000,0.050,0,0,405147,47.7,signoff_run16.rst,not a clean run: run 16's repaired database taken by the check with fanout counted as sign-off counts it; sign-off passed every check but record (compared with run 14's figures: excepted endpoints 2336 against 2338); lock not compared; own checks pass but the flow figures (0.452 ns apart and 33.0%)
+r17b,commit 8c41e3a on run 16's 5_1_grt.odb,repair on the global-route estimate,0.018,0.000,,0,,,,long_wires.rst,flow/grt_repair.tcl in a session of its own: design repair on global-route parasitics (31 buffers on 25 nets; slew pins 138 to 0; setup -0.101 to -0.055) then setup repair at the band (+0.018) and one antenna round (5 diodes; 0 nets left); func at ss alone +0.018 (make flow-figures' script); 2 min at 12 threads; r17c (commit 51b0384) gave the same log
