@@ -284,3 +284,39 @@ consistent. The antenna round comes last, after both repairs. make flow-figures'
 endpoint u_frame_control.in_flight[3]_reg through pix_in_valid. Against run 16's routed +0.350 ns
 that would be 0.332 ns apart (run 14: 0.437), if the routed database kept its worst path; the routed
 figure comes from a detailed route of this database (below) and from the final run.
+
+Trial d17 routed r17b's database (ORFS detailed route and fill at 4 threads, 72 minutes of detailed
+route beside the final run, 0 violations), extracted it at ss_100C_1v60 with the repair's own
+extraction step (flow/eco_extract.tcl) and timed it with scripts/stage_timing.tcl, as make
+flow-figures does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16
+     - d17
+   * - setup at global route (func, ss_100C_1v60 alone)
+     - -0.102 ns
+     - +0.018 ns (r17b)
+   * - setup on the routed database before its repair
+     - +0.350 ns
+     - +0.100 ns
+   * - apart (figure: within 0.3 ns)
+     - 0.452 ns
+     - 0.082 ns
+   * - hold on the routed database before its repair
+     - +0.247 ns
+     - +0.254 ns
+
+The gap closes from both sides, and the routed side is a loss of setup. The worst routed path is
+still pix_in_line_start to u_frame_control.write_slot[2]_reg, now through a buf_16 that the design
+repair on the estimate put on the 2 mm input net for its 1.18 ns slew: wire12323 drives 0.104 pF to
+the new wire14649, which drives 0.250 pF to the inv_4 _58583_ with 0.80 ns of slew at its input.
+Routed, that net had extracted at 0.22 pF, so the slew miss that the repair answered was the
+estimate's (runs/correlation.rst: the net has few neighbours), and the buffer costs the routed path
+about 0.25 ns. The estimate and the routed design now agree on this path (+0.06 ns on the estimate,
++0.10 ns routed). The repair on the routed database repairs setup only below its band of 0.05 ns
+(runs/margins.rst), so the final setup slack is expected near +0.1 ns, against +0.361 ns on run 14.
+The register stage at the pins (doc/plan.rst, pixel input crossing) would take these paths out of
+the critical set; it is an RTL change and was not made.
