@@ -331,3 +331,56 @@ database was refused (runs/signoff_run16.rst), so its final database is the rout
 the repair and the "loss to the final database" column of the earlier runs equals the one shown.
 The repair's own count read +0.223 ns before and +0.209 ns after the repair in the flow SDC, a loss
 of 0.014 ns, within the detailed-route band of 0.05 ns.
+
+Run 17
+------
+
+The bands were not derived again before run 17. Its flow adds the repair on the global-route estimate
+(flow/grt_repair.tcl) to run 16's; the one trial of that step that reached the routed database,
+d17 (runs/long_wires.rst), finished during run 17's global route, and its drift from global route
+to the routed database before the repair was a gain (+0.018 to +0.100 ns), so it asks for no wider
+band. The bands stayed as committed in flow/config.mk (0.15, 0.05, 0.00 and 0.05 ns) and were not
+changed during or after the run.
+
+Run 17 (commits 8c41e3a and 51b0384, runs/signoff_run17.rst), in make flow-figures (func at
+ss_100C_1v60, the stage script of c51d62d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - loss to the routed design before repair (ns)
+     - loss to the final database (ns)
+     - band (ns)
+     - within
+   * - placement
+     - +0.194
+     - 0.090
+     - 0.093
+     - 0.15
+     - yes
+   * - post-tree
+     - +0.052
+     - -0.052
+     - -0.049
+     - 0.05
+     - yes
+   * - global route
+     - +0.018
+     - -0.086
+     - -0.083
+     - 0.00
+     - yes
+   * - detailed route
+     - +0.104
+     -
+     - 0.003
+     - 0.05
+     - yes
+
+Run 17 held every band. It is the first run of release 1.1 in which a stage lost setup to the routed
+design: placement lost 0.090 ns, within its band of 0.15 ns. The loss is the path that the repair on
+the global-route estimate made slower (runs/signoff_run17.rst, Where setup went), so it comes from a
+repair after placement and not from the placement estimate. The repair's own count read +0.086 ns
+before and +0.082 ns after the repair on the routed database in the flow SDC, a loss of 0.004 ns.
