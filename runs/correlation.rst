@@ -805,3 +805,77 @@ scripts/fit_wire_rc.tcl and scripts/fit_wire_rc.py on run 16's routed database b
 0.142, 0.217 and 0.154 fF/um on met1 to met4, and long-net values of 0.157, 0.138, 0.208 and
 0.160 fF/um, equal to g15e's within 0.001 fF/um (the fit files were not committed, since they repeat
 runs/wire_rc_fit_g15e.csv). The set-up stays route-8's.
+
+Run 17
+------
+
+Run 17 (commit 51b0384, runs/signoff_run17.rst) adds the repair on the global-route estimate
+(flow/grt_repair.tcl, runs/long_wires.rst) after the global-route stage. make flow-figures in the
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - run 16
+     - run 17
+     - target
+   * - setup WNS, global route against extraction
+     - -0.102 against +0.335 ns (0.437 apart)
+     - -0.102 against +0.350 ns (0.452 apart)
+     - +0.018 against +0.104 ns (0.086 apart, met)
+     - within 0.3 ns
+   * - nets over 300 um with wire delay within 10%
+     - 436 of 1,325 (32.9%)
+     - 437 of 1,326 (33.0%)
+     - 449 of 1,334 (33.7%)
+     - 90%
+
+The global-route figure is met, from both sides. The estimate's side rose by 0.120 ns: the repair
+on the estimate mended the slew misses and setup that the stage's last steps had left (-0.101 to
++0.018 ns in the flow's session). The routed side fell by 0.246 ns against run 16, because the
+design repair on the estimate buffered the 2 mm pix_in_line_start net for a slew miss that only the
+estimate reads, and the buffer made the routed path slower (runs/signoff_run17.rst, Where setup
+went). On that path the estimate and the extraction now agree within 0.04 ns (trial d17: +0.06
+against +0.10 ns), but the figure is met partly by a loss of routed slack, not by a better estimate
+alone. The worst path of the estimate is u_frame_control.in_flight[3]_reg through pix_in_valid.
+
+make wire-delay-split on run 17's build (after make signoff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - run 14 variance (share)
+     - run 16 variance (share)
+     - run 17 variance (share)
+   * - ln(a/b), whole miss
+     - 0.0533 (100%)
+     - 0.0511 (100%)
+     - 0.0526 (100%)
+   * - ln(a/e), estimate
+     - 0.0311 (58%)
+     - 0.0291 (57%)
+     - 0.0297 (56%)
+   * - ln(e/b), lumping of the extraction
+     - 0.0152 (29%)
+     - 0.0151 (30%)
+     - 0.0157 (30%)
+   * - twice their covariance
+     - 0.0070 (13%)
+     - 0.0069 (13%)
+     - 0.0072 (14%)
+
+With the lumping removed (network e), 586 of 1,334 nets (43.9%) lie within 10% of the estimate. On
+the 701 single wires of these nets the far ends hold 11.214 pF of coupling and the near ends 0.003
+pF. The best figure of run 17 is therefore 33.7% as the timer reads it and 43.9% against the
+extraction without its lumping; the estimate sets 56% of the spread and the lumping 30%, as on runs
+14 and 16.
+
+scripts/fit_wire_rc.tcl and scripts/fit_wire_rc.py on run 17's routed database before the repair
+(runs/wire_rc_fit_run17.csv, runs/wire_rc_fit_run17_long.csv): every-net capacitance at the slow
+corner 0.164, 0.141, 0.218 and 0.154 fF/um on met1 to met4, and long-net values 0.161, 0.138,
+0.208 and 0.159 fF/um. Against g15e's fit, met1 is 0.004 fF/um higher in both sets and the other
+layers are within 0.001 fF/um. The set-up (flow/wire_rc_fit.csv, route-8's fit: met1 0.173 fF/um)
+was not changed for run 17, and no run has used a refitted set-up.
