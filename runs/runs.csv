@@ -56,3 +56,5 @@ g15e,commit 8e6d5b4 on run 15's tree (log equal to run 14's),global and detailed
 run-16,commit 7de934c,signoff (routed repair refused),0.350,0.000,0.025,0,0,402808,47.7,signoff_run16.rst,make signoff from a fresh clone with the lock compared; logs equal to run 14's through the tree and to g15e's through global route; detailed route 41 min: 121 slew 3 fanout 71 antenna before repair; the routed repair (741 cells 1380 nets; slew and antenna to 0) was refused by its check for fanout 3 to 4 counted with diodes; SIGNOFF FAIL on antenna and electrical; flow figures 0.452 ns apart and 33.0%
 run-16r,commit 2d692f7 on run 16's build,routed repair check and finish again,0.371,0.000,0.050,0,0,405147,47.7,signoff_run16.rst,not a clean run: run 16's repaired database taken by the check with fanout counted as sign-off counts it; sign-off passed every check but record (compared with run 14's figures: excepted endpoints 2336 against 2338); lock not compared; own checks pass but the flow figures (0.452 ns apart and 33.0%)
 r17b,commit 8c41e3a on run 16's 5_1_grt.odb,repair on the global-route estimate,0.018,0.000,,0,,,,long_wires.rst,flow/grt_repair.tcl in a session of its own: design repair on global-route parasitics (31 buffers on 25 nets; slew pins 138 to 0; setup -0.101 to -0.055) then setup repair at the band (+0.018) and one antenna round (5 diodes; 0 nets left); func at ss alone +0.018 (make flow-figures' script); 2 min at 12 threads; r17c (commit 51b0384) gave the same log
+d17,r17b's 5_1_grt.odb (commit 8c41e3a),detailed route,0.100,0.000,0.254,0,0,,,long_wires.rst,ORFS detailed route and fill at 4 threads beside run 17 (72 min of detailed route; 0 violations); extracted at ss by flow/eco_extract.tcl and timed by scripts/stage_timing.tcl: +0.100 ns before the repair against +0.018 at global route (0.082 apart; run 16: 0.452); worst path pix_in_line_start to write_slot[2] through the design repair's buffer wire14649 on the 2 mm input net (run 16: +0.350 through pix_in_frame_start)
+run-17,commit 8c41e3a fast-forwarded to 51b0384 during placement,signoff,0.101,0.000,0.048,0,0,405209,47.7,signoff_run17.rst,make signoff from a fresh clone with the lock compared; SIGNOFF PASS (29 passed); logs equal to run 16's through global route and to r17c's in the repair on the global-route estimate; detailed route 41 min: 20 slew 0 fanout 65 antenna before repair; routed repair 623 cells 1241 nets; flow figures: global route 0.086 ns apart (met) and 33.7% (missed); setup at ss +0.101 against run 14's +0.361 so 1.1 is not released
