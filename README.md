@@ -47,7 +47,7 @@ Release 1.0 is the flow and design of commit 003b838, and its figures come from 
 
 Release 1.1 was to fix long wires and clock routing at their cause and to try both flow figures a fourth time, with the RTL frozen at c4bd81a and the locked outline. Its first final run, run 15, stopped in global route on a crash of the new repair step (runs/signoff_run15.rst). Its second, run 16 (commit 7de934c; runs/signoff_run16.rst), ended in SIGNOFF FAIL on antenna and electrical, because the project's own check refused the repair on the routed database for a fanout count that included antenna diodes; commit 2d692f7 counts fanout as sign-off does.
 
-Its third, run 17, is `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit 8c41e3a, fast-forwarded during placement to 51b0384 (the commits between change only files that global route reads first), lock compared, 12 threads, 4 h 25 min (runs/signoff_run17.rst). Its flow adds a repair on the global-route estimate in a session of its own (flow/grt_repair.tcl): design repair on the global-route parasitics, setup repair at the stage's band and one antenna round, because the stage's last steps had taken setup from +0.009 back to -0.101 ns and left 138 slew pins over the limit on its own estimate. Run 17 ended in **SIGNOFF PASS** (29 passed, lock included), and every own check passed but the wire-delay flow figure. It met the global-route figure (0.086 ns apart; run 14: 0.437), the wire-delay figure rose to 33.7% (run 14: 32.9%), 20 slew misses reached the routed repair where run 14 had 134, and the repair changed 623 cells where run 14's changed 883.
+Its third, run 17, is `make signoff SIGNOFF_ARGS=--record` of a fresh clone of commit 8c41e3a, fast-forwarded during placement to 51b0384 (the commits between change only files that global route reads first), lock compared, 12 threads, 4 h 25 min (runs/signoff_run17.rst). Its flow adds a repair on the global-route estimate in a session of its own (flow/grt_repair.tcl): design repair on the global-route parasitics, setup repair at the stage's band and one antenna round, because the stage's last steps had taken setup from +0.009 back to -0.101 ns and left 138 slew pins over the limit on its own estimate. Run 17 ended in **SIGNOFF PASS** (29 passed, lock included), and every own check passed but the wire-delay flow figure. It met the global-route figure (0.086 ns apart; run 14: 0.437), the wire-delay figure rose to 33.7% (run 14: 32.9%), 20 slew misses reached the routed repair where run 14 had 134, and the repair changed 623 cells where run 14's changed 883. `signoff run --release` on run 17's database, in its clone, passed as well (SIGNOFF PASS, 30 passed, lock and record included; runs/release_run17.rst).
 
 1.1 is still not released. Its release rule keeps release 1.0 if the final run of 1.1 does worse than run 14 on any target, and run 17 does worse on three targets that both runs meet: setup at ss +0.101 against +0.361 ns, hold +0.048 against +0.049 ns, and clock pin transition 125.8 against 123.8 ps. The setup loss has a cause: the design repair on the estimate put a buffer on the 2 mm pix_in_line_start net for a slew miss that only the estimate reads (the net has few neighbours and extracts a third below the fitted capacitance), and the routed path became about 0.25 ns slower. The global-route figure is met partly through that loss, not through a better estimate alone (runs/correlation.rst). The hold and clock pin differences are 1 and 2 ps. Read as "a target missed that run 14 met, or missed by more", run 17 would release; the rule was read figure by figure here, and signoff/pending lists release 1.1 with these figures.
 
