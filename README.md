@@ -109,7 +109,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its constraint, supply and floorplan checks, and `signoff run --early` on the placed database (CI dry runs on clean clones with an empty HOME: 19.4 min at 01b88f5 (floorplan check failed at 20 um), 22 min at 1e44547, 28 min at 3318e45 on a loaded machine and 22 min at b441ab1, 27 min at 6598713 and 31 min at 35ccd4c beside other runs, 24 min at 146b888, 27 min at c1b4da9 beside a release run, 28 min at 86780cb beside a flow run, 30 min at 4a89589 beside a trial, 32 min at ed86453 beside run 16's global route, 27 min at 3d859bf and 24 min at 2299890 beside run 17, the last twelve passing) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its constraint, supply and floorplan checks, and `signoff run --early` on the placed database (CI dry runs on clean clones with an empty HOME: 19.4 min at 01b88f5 (floorplan check failed at 20 um), 22 min at 1e44547, 28 min at 3318e45 on a loaded machine and 22 min at b441ab1, 27 min at 6598713 and 31 min at 35ccd4c beside other runs, 24 min at 146b888, 27 min at c1b4da9 beside a release run, 28 min at 86780cb beside a flow run, 30 min at 4a89589 beside a trial, 32 min at ed86453 beside run 16's global route, 27 min at 3d859bf, 24 min at 2299890 beside run 17 and 20 min at 38e9d0e, the last thirteen passing) |
 | `make place` | synthesis, floorplan, power grid, scan and placement in build/flow |
 | `make final` | the clock tree, routing, the repair on the routed database (`make eco`) and the finish to GDS |
 | `make signoff` | `make final`, then the sign-off command and the project's own checks: the repair's own check, scan shift simulation, four-state reset simulation, clock-tree transition, both flow figures, the floorplan check and the hand-off views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
