@@ -1,0 +1,76 @@
+CI dry runs
+===========
+
+``.ci/run`` calls ``make ci``, which runs ``signoff run --only lock,design,bench,coverage,mutants``
+beside the flow through placement and its checks and ``signoff run --early`` on the placed
+database (runs/flow_checks.rst). CI aims at 20 minutes. Each dry run below ran on a clean clone
+with an empty HOME, at the commit named. The dates of the dry runs were not recorded, and none of
+them has a row in runs/runs.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - minutes
+     - result
+     - machine
+   * - 01b88f5
+     - 19.4
+     - failed (floorplan check failed at 20 um)
+     -
+   * - 1e44547
+     - 22
+     - passed
+     -
+   * - 3318e45
+     - 28
+     - passed
+     - loaded
+   * - b441ab1
+     - 22
+     - passed
+     -
+   * - 6598713
+     - 27
+     - passed
+     - beside other runs
+   * - 35ccd4c
+     - 31
+     - passed
+     - beside other runs
+   * - 146b888
+     - 24
+     - passed
+     -
+   * - c1b4da9
+     - 27
+     - passed
+     - beside a release run
+   * - 86780cb
+     - 28
+     - passed
+     - beside a flow run
+   * - 4a89589
+     - 30
+     - passed
+     - beside a trial
+   * - ed86453
+     - 32
+     - passed
+     - beside run 16's global route
+   * - 3d859bf
+     - 27
+     - passed
+     -
+   * - 2299890
+     - 24
+     - passed
+     - beside run 17
+   * - 38e9d0e
+     - 20
+     - passed
+     -
+
+The dry run at 01b88f5 failed in the floorplan check, and the thirteen from 1e44547 on passed.
+Only the last, at 38e9d0e, passed within the 20-minute aim. An empty machine entry means that no
+other load was noted with the time.
