@@ -60,6 +60,7 @@ foreach {flop x y} $moves {
 utl::info FLW 909 "[expr {[llength $moves] / 3}] capture registers moved to their read ports, [llength $buffers] buffers taken out"
 
 source $::env(FLOW_DIR)/sram_inputs.tcl
+source $::env(FLOW_DIR)/pin_stage.tcl
 
 # cells added by port buffering join the supplies
 global_connect

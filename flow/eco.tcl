@@ -72,19 +72,7 @@ set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 repair_design_helper
 
-set macro_buffers 0
-set dbu [$block getDbUnitsPerMicron]
-dict for {name entry} $near_limit {
-    lassign $entry pin cap
-    set net [get_nets -of_objects $pin]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $loads \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name macro_out_buffer_$macro_buffers -net_name macro_out_net_$macro_buffers
-    utl::info FLW 991 "$name: [format %.2f [expr {$cap * 1e15}]] fF, [llength $loads] loads behind macro_out_buffer_$macro_buffers"
-    incr macro_buffers
-}
+set macro_buffers [buffer_macro_outputs $block $near_limit macro_out 991]
 utl::info FLW 990 "$macro_buffers macro outputs above nine tenths of their capacitance limit got a buffer at the pin"
 
 # Repeaters on routed nets whose wire sets the slew (flow/eco_repeaters.tcl). Nets with a load over
@@ -120,6 +108,7 @@ set_max_transition [expr {0.9 * $slew_limit}] [current_design]
 set long_nets [slew_violator_nets $block]
 set_max_transition $slew_limit [current_design]
 set ohm_per_um [layer_ohm_per_um [ord::get_db_tech]]
+set dbu [$block getDbUnitsPerMicron]
 set repeaters 0
 foreach net $long_nets {
     set name [$net getName]

@@ -94,3 +94,22 @@ proc macro_outputs_near_cap_limit {block share} {
     }
     return $pins
 }
+
+# a buf_4 at each SRAM output of near_limit, which then drives every former load of the pin
+proc buffer_macro_outputs {block near_limit prefix message_id} {
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    dict for {name entry} $near_limit {
+        lassign $entry pin cap
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count
+        utl::info FLW $message_id "$name: [format %.2f [expr {$cap * 1e15}]] fF, [llength $loads] loads behind\
+            ${prefix}_buffer_$count"
+        incr count
+    }
+    return $count
+}

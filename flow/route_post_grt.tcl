@@ -31,25 +31,12 @@ antenna_round 5 960 "antenna repair"
 # unknown and crashed (run 15). The nets that this changes get a second antenna round.
 source $::env(FLOW_DIR)/eco_classes.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -global_routing
 set near_limit [macro_outputs_near_cap_limit $block 0.9]
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design_helper
-set macro_buffers 0
-dict for {name entry} $near_limit {
-    lassign $entry pin cap
-    set net [get_nets -of_objects $pin]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $loads \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name grt_macro_out_buffer_$macro_buffers -net_name grt_macro_out_net_$macro_buffers
-    utl::info FLW 972 "$name: [format %.2f [expr {$cap * 1e15}]] fF, [llength $loads] loads behind\
-        grt_macro_out_buffer_$macro_buffers"
-    incr macro_buffers
-}
+set macro_buffers [buffer_macro_outputs $block $near_limit grt_macro_out 972]
 utl::info FLW 973 "$macro_buffers SRAM outputs above nine tenths of their capacitance limit got a buffer at the pin"
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

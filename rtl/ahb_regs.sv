@@ -131,6 +131,7 @@ module ahb_regs (
   logic [3:0]  snapshot_noise_shift;
   logic [31:0] snapshot_gain [4];
 
+  logic        commit_request_sync;
   logic        commit_request_seen;
   logic        reset_load_q;
   logic        armed_q;
@@ -466,8 +467,19 @@ module ahb_regs (
     .clk   (pix_clk),
     .rst_n (pix_rst_sync_n),
     .d     (commit_request_q),
-    .q     (commit_request_seen)
+    .q     (commit_request_sync)
   );
+
+  // The pixel inputs reach frame_control one clock after the pins (the pin stage), so the request
+  // is taken one clock later too: a COMMIT then loads at the same frame start, counted at the pins,
+  // as without the stage.
+  always_ff @(posedge pix_clk or negedge pix_rst_sync_n) begin
+    if (!pix_rst_sync_n) begin
+      commit_request_seen <= 1'b0;
+    end else begin
+      commit_request_seen <= commit_request_sync;
+    end
+  end
 
   assign frame_load = reset_load_q | (settings_load & armed_q);
   assign delay_end = delay_active_q & (delay_count_q == 4'd15);

@@ -99,8 +99,32 @@ module frame_control (
   logic        stage1_line_first;
   logic        stage1_frame_first;
 
-  logic [14:0] issue_history;
+  logic [13:0] issue_history;
   logic [3:0]  in_flight;
+
+  // pin stage
+  // The valid is gated by input_open ahead of the register, so that a frame start at e1 to e3 after
+  // the pixel reset is still dropped.
+  logic        pin_valid;
+  logic [11:0] pin_data;
+  logic        pin_frame_start;
+  logic        pin_line_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_frame_start <= 1'b0;
+      pin_line_start <= 1'b0;
+    end else begin
+      pin_valid <= pix_in_valid & input_open;
+      pin_frame_start <= pix_in_frame_start;
+      pin_line_start <= pix_in_line_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_data <= pix_in_data;
+  end
 
   // input classification
   logic pixel;
@@ -108,10 +132,10 @@ module frame_control (
   logic line_start;
   logic plain;
 
-  assign pixel = pix_in_valid & input_open;
-  assign frame_start = pixel & pix_in_frame_start;
-  assign line_start = pixel & !pix_in_frame_start & pix_in_line_start;
-  assign plain = pixel & !pix_in_frame_start & !pix_in_line_start;
+  assign pixel = pin_valid;
+  assign frame_start = pixel & pin_frame_start;
+  assign line_start = pixel & !pin_frame_start & pin_line_start;
+  assign plain = pixel & !pin_frame_start & !pin_line_start;
 
   // the enable of a new frame is loaded at the edge after its start, so the
   // frame is taken as enabled in its first cycle and checked in the second
@@ -353,11 +377,9 @@ module frame_control (
       stage1_issue <= 1'b0;
       stage1_line_first <= 1'b0;
       stage1_frame_first <= 1'b0;
-      issue_history <= 15'd0;
+      issue_history <= 14'd0;
       in_flight <= 4'd0;
       settings_load <= 1'b0;
-      event_frame_error <= 1'b0;
-      event_frame_done <= 1'b0;
       busy <= 1'b0;
       read_enable <= 3'b000;
       capture_enable <= 3'b000;
@@ -475,13 +497,11 @@ module frame_control (
       window_frame_first <= stage1_frame_first;
 
       // pixels between issue and the output stage's count
-      issue_history <= {issue_history[13:0], token_issue_next};
-      in_flight <= in_flight + 4'(token_issue_next) - 4'(issue_history[14]);
+      issue_history <= {issue_history[12:0], token_issue_next};
+      in_flight <= in_flight + 4'(token_issue_next) - 4'(issue_history[13]);
 
       // events
       settings_load <= frame_start;
-      event_frame_error <= (error_now & !starting) | (error_deferred & active_enable);
-      event_frame_done <= frame_complete;
       busy <= (running & !starting & (!enable_check | active_enable)) | in_flight != 4'd0 | buffer_level != 6'd0 | output_held;
     end
   end
@@ -490,7 +510,7 @@ module frame_control (
   always_ff @(posedge clk) begin
     generated_column <= eof_column;
     token_column <= accept ? pixel_column : generated_column;
-    token_data <= pix_in_data;
+    token_data <= pin_data;
     read_address <= generated_read ? eof_column[8:0] : expected_column_next[8:0];
     write_mask <= (write_slot[1] | write_slot[3] | write_slot[5]) ? 4'b1100 : 4'b0011;
     write_address <= token_column[8:0];
@@ -498,6 +518,11 @@ module frame_control (
     column_bank <= token_bank;
     row_select <= row_select_next;
   end
+
+  // The frame events leave unregistered: behind the pin stage they are found one clock later, and
+  // the status flags that take them then set at the same clock, counted at the pins, as before.
+  assign event_frame_error = (error_now & !starting) | (error_deferred & active_enable);
+  assign event_frame_done = frame_complete;
 
   // a read and a write never meet on one word
   logic [2:0] write_bank;

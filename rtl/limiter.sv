@@ -40,25 +40,25 @@ module limiter (
   localparam int NOISE_WIDTH = 15;
   localparam int NOISE_ROWS = 17;
 
-  // valid pipeline, edges 4 to 13
-  logic [13:4] valid;
+  // valid pipeline, edges 4 to 12
+  logic [12:4] valid;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       valid <= '0;
     else
-      valid <= {valid[12:4], win_valid};
+      valid <= {valid[11:4], win_valid};
 
   assign stage_valid = valid[9:4];
-  assign out_valid = valid[13];
+  assign out_valid = valid[12];
 
   // stage clocks
-  logic [12:3] occupied;
-  logic [13:4] stage_clock;
+  logic [11:3] occupied;
+  logic [12:4] stage_clock;
 
-  assign occupied = {valid[12:4], win_valid};
+  assign occupied = {valid[11:4], win_valid};
 
-  for (genvar e = 4; e <= 13; e++) begin : gate
+  for (genvar e = 4; e <= 12; e++) begin : gate
     clock_gate u_gate (
       .clk    (clk),
       .enable (occupied[e - 1]),
@@ -253,32 +253,27 @@ module limiter (
     bounds_11 <= bounds_10;
   end
 
-  // stage 12: corrected pixel before the clamp
-  logic signed [17:0] level_12;
-  bounds_t            bounds_12;
+  // stage 12: corrected pixel, clamped to the neighbourhood
+  // The final addition and the clamp share one stage, which keeps the latency at the pins unchanged
+  // behind the register stage on the pixel inputs.
+  logic signed [17:0] level;
+  logic signed [17:0] lowest_11;
+  logic signed [17:0] highest_11;
 
   // the carry enters through an extra low bit, which keeps this a two-operand adder
+  assign level = 18'(({high_a, 1'b1} + {high_b, low_carry}) >> 1);
+  assign lowest_11 = {6'd0, bounds_11.lowest};
+  assign highest_11 = {6'd0, bounds_11.highest};
+
   always_ff @(posedge stage_clock[12]) begin
-    level_12 <= 18'(({high_a, 1'b1} + {high_b, low_carry}) >> 1);
-    bounds_12 <= bounds_11;
-  end
-
-  // stage 13: clamp to the neighbourhood
-  logic signed [17:0] lowest_12;
-  logic signed [17:0] highest_12;
-
-  assign lowest_12 = {6'd0, bounds_12.lowest};
-  assign highest_12 = {6'd0, bounds_12.highest};
-
-  always_ff @(posedge stage_clock[13]) begin
-    if (level_12 < lowest_12)
-      out_data <= bounds_12.lowest;
-    else if (level_12 > highest_12)
-      out_data <= bounds_12.highest;
+    if (level < lowest_11)
+      out_data <= bounds_11.lowest;
+    else if (level > highest_11)
+      out_data <= bounds_11.highest;
     else
-      out_data <= level_12[11:0];
-    out_frame_first <= bounds_12.frame_first;
-    out_line_first <= bounds_12.line_first;
+      out_data <= level[11:0];
+    out_frame_first <= bounds_11.frame_first;
+    out_line_first <= bounds_11.line_first;
   end
 
   // the bounds hold the centre, so a clamp never inverts
