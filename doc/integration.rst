@@ -249,6 +249,8 @@ Every port is timed in the block against the mean clock arrival over the registe
      - 12.5 ns from the pin to the registers inside the block, no hold check
      -
 
+Since the RTL of release 1.2 (commit 7b0a496), each of the fifteen pixel inputs ends on a register placed beside its pin, so the input budget covers only the port buffer and a short wire (lens_deconv plan, section Pixel input crossing). Run 14 was built from the RTL before that stage, and its offsets and figures in this manual describe pixel inputs whose paths ran through the frame decode near (2250, 530) um before their first register.
+
 The block assumed that each input is driven by a ``sky130_fd_sc_hd__buf_2`` and that each output drives 20 fF. A chip driver with a slower edge, or a larger load, uses up part of the budget. In ``shift`` every timed port has 10 ns in and out.
 
 Constraints for the chip
@@ -272,7 +274,7 @@ The models describe the ``func`` mode. Inputs carry ``setup_rising`` and ``hold_
 
 The models include the block's 5% variation and the SRAMs' 10%, so the chip should not derate the model's arcs again. Three limits of the models must be known at the chip:
 
-- They take the block's clock tree at its late arrival for setup and hold alike. Against flat timing with the block's variation, an input's setup check therefore reads too small. At ss_100C_1v60 on run 14, ``pix_in_valid`` has a setup of 1.047 ns in the model (falling data, 0.924 ns rising). With the port SDC's input delay of 9.821 ns and 0.35 ns of uncertainty, the model leaves +1.282 ns of setup slack, while flat timing of the same paths, with the model's SDC on the routed database and the views' extraction, leaves +0.536 ns, so the input needs 1.793 ns. Hold at the inputs reads pessimistic for the same reason.
+- They take the block's clock tree at its late arrival for setup and hold alike. Against flat timing with the block's variation, an input's setup check therefore reads too small. At ss_100C_1v60 on run 14, ``pix_in_valid`` has a setup of 1.047 ns in the model (falling data, 0.924 ns rising). With the port SDC's input delay of 9.821 ns and 0.35 ns of uncertainty, the model leaves +1.282 ns of setup slack, while flat timing of the same paths, with the model's SDC on the routed database and the views' extraction, leaves +0.536 ns, so the input needs 1.793 ns. Hold at the inputs reads pessimistic for the same reason. On run 14 these paths ran from the pin through the frame decode. Since the RTL of release 1.2 they end on the input's register beside its pin, so these figures hold for run 14's views only.
 - Each arc has one value, the late one, so the clock-to-output arcs give the chip's hold checks the slowest delay of the corner.
 - Every figure that passes through an SRAM rests on its typical view.
 

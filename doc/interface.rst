@@ -144,7 +144,7 @@ The output register is fed through a 32-entry elastic buffer that falls through 
 * a produced pixel that is not taken by the output register enters the buffer if it has room, or if the output register transfers at the same edge (the buffer is then full both before and after);
 * otherwise the produced pixel is dropped and the overflow event is raised.
 
-The end-of-frame lines are paced by the buffer and are never dropped. The pixels of normal lines and the end-of-line columns are produced at a fixed time after their input, so ready held low for more than 32 clocks within a line loses pixels: exactly one for a drop of 33 clocks.
+The end-of-frame lines are paced by the buffer and are never dropped. The pixels of normal lines and the end-of-line columns are produced at a fixed time after their input (lens_deconv plan, section Latency), so ready held low for more than 32 clocks within a line loses pixels: exactly one for a drop of 33 clocks.
 
 AHB-Lite slave
 --------------
