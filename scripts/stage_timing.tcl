@@ -1,5 +1,5 @@
 # Usage: STAGE_ODB=4_cts.odb STAGE_OUT=figures.txt [STAGE_SPEF=ss.spef | STAGE_GRT=1] [STAGE_PROPAGATED=1]
-#        [STAGE_NET_DELAYS=net_delays.txt] TECH_CONFIG=build/tech/sky130hd/config.mk openroad -exit scripts/stage_timing.tcl
+#        [STAGE_NET_DELAYS=net_delays.txt] [STAGE_CLASSES=classes.txt] TECH_CONFIG=build/tech/sky130hd/config.mk openroad -exit scripts/stage_timing.tcl
 # Setup and hold at ss_100C_1v60 in the func mode of the sign-off SDC, from a stage's database with
 # the set-up's wire RC (placement estimate, or global-route estimate with STAGE_GRT) or with extracted
 # parasitics when STAGE_SPEF is given. One corner is loaded, as sign-off does.
@@ -38,6 +38,9 @@ puts $figures "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
 puts $figures "setup_tns_ns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 close $figures
 report_checks -path_delay max -group_path_count 5 -format end
+if {[info exists ::env(STAGE_CLASSES)]} {
+    source [file dirname [info script]]/path_classes.tcl
+}
 if {[info exists ::env(STAGE_NET_DELAYS)]} {
     source [file dirname [info script]]/net_delays.tcl
     write_net_delays $::env(STAGE_NET_DELAYS)
