@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) BASIS_COUNT=$(BASIS_COUNT)
 
 .PHONY: all tech synth basis-counts floorplan place place-reports picture picture-routed cts clock-report route eco final eco-check signoff clock-slew clock-slew-fault \
-	flow-figures flow-check floorplan-check ci-flow ci clean-flow
+	flow-figures flow-check floorplan-check floorplan-check-fault pin-stage-check ci-flow ci clean-flow
 
 all: place
 
@@ -134,7 +134,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	signoff run signoff/lens_deconv.toml -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in eco-check scan-sim fourstate clock-slew flow-figures floorplan-check views; do \
+	for check in eco-check scan-sim fourstate clock-slew flow-figures floorplan-check pin-stage-check views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -218,9 +218,28 @@ flow-check: $(PLACED)
 			openroad -exit -no_splash -no_init -threads 8 scripts/check_flow.tcl; \
 	done
 
+FLOORPLAN_CHECK = CHECK_ODB=$(PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb FLOW_CONFIG=flow/config.mk \
+	openroad -exit -no_splash -no_init -threads 2 scripts/check_floorplan.tcl
+
 floorplan-check: $(PLACED)
-	CHECK_ODB=$(PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb FLOW_CONFIG=flow/config.mk \
-		openroad -exit -no_splash -no_init -threads 8 scripts/check_floorplan.tcl
+	$(FLOORPLAN_CHECK)
+
+# the line-start register moved 200 um east in memory: the check must fail on that register alone
+floorplan-check-fault:
+	test -f $(PLACED) || { echo "no placed database in $(RESULTS)"; exit 1; }
+	mkdir -p $(REPORTS)
+	if CHECK_PIN_STAGE_MOVE=u_frame_control.pin_line_start_reg $(FLOORPLAN_CHECK) > $(REPORTS)/floorplan_fault.log; then \
+		cat $(REPORTS)/floorplan_fault.log; echo "floorplan-check-fault: the moved register passed"; exit 1; fi
+	grep -E '^(moved|FAIL)|findings$$' $(REPORTS)/floorplan_fault.log
+	test $$(grep -c '^FAIL' $(REPORTS)/floorplan_fault.log) -eq 1
+	grep -q '^FAIL u_frame_control.pin_line_start_reg is .* um from its pin pix_in_line_start' $(REPORTS)/floorplan_fault.log
+	echo "floorplan-check-fault: the moved register failed as expected"
+
+# the pin-stage bound alone, on the routed database
+PIN_STAGE_ODB ?= $(RESULTS)/6_final.odb
+
+pin-stage-check:
+	CHECK_ODB=$(PIN_STAGE_ODB) openroad -exit -no_splash -no_init -threads 2 scripts/check_pin_stage.tcl
 
 ci-flow: flow-check floorplan-check
 	signoff run signoff/lens_deconv.toml --early $(PLACED) --out $(BUILD)/signoff_early

@@ -30,6 +30,8 @@ Each check was seen to fail on a bad input:
      - ``51 capture registers hang directly on the read ports, 1 of them beyond 40.0 um``
    * - stand-in placement with the macro positions rounded to the nearest site
      - ``channel west of bank 0 slice 0 is 59.8 um``
+   * - run 17's placed database, from before the pin stage
+     - ``u_frame_control.pin_valid_reg is missing or not placed (port pix_in_valid)``
 
 The first draft of the chain-end rule flagged a chain that ended on a snapshot register, whose
 only load is a register of the other clock. That is a qualified crossing, not a synchronizer, so
@@ -38,6 +40,46 @@ run on the placed netlist with stitched chains, passed with the project's four e
 
 The early run takes about 4 minutes and the flow to placement about 25, most of it the
 timing-driven global placement (15 minutes), so the CI flow exceeds its 20-minute aim.
+
+Pin-stage bound
+---------------
+
+The floorplan check holds each of the fifteen pin-stage registers within 50 um of its port pin,
+measured between the centres of the pin and of the register, and reports the worst distance. A
+register that is missing or not placed is a finding. ``make pin-stage-check`` runs the bound alone
+on the routed database, or on ``PIN_STAGE_ODB``, and ``make signoff`` runs it after the floorplan
+check. ``make floorplan-check-fault`` moves ``u_frame_control.pin_line_start_reg`` 200 um east in
+memory and passes only if the floorplan check then fails on that register alone.
+
+On run 17's placed database, which predates the stage, the floorplan check passed every other
+section and failed the bound with all fifteen registers missing::
+
+   ok   chains: 687 686 686 686 686 686 686 432 flops, each on one clock
+   FAIL u_frame_control.pin_valid_reg is missing or not placed (port pix_in_valid)
+   FAIL u_frame_control.pin_frame_start_reg is missing or not placed (port pix_in_frame_start)
+   ...
+   FAIL u_frame_control.pin_data[11]_reg is missing or not placed (port pix_in_data[11])
+   floorplan check: 15 findings
+
+``make pin-stage-check`` gave the same fifteen findings on run 17's 3_place.odb and 6_final.odb,
+and on a database that does not exist it printed ``FAIL the check could not run: ORD-0007`` and
+exited with status 1.
+
+Trial t20 (commit 7b0a496, the first with the stage) stopped in placement before writing
+3_place.odb, in the flow's own pin-stage step::
+
+   [ERROR FLW-0930] no pin-stage register u_frame_control.pin_data[0]_reg for pix_in_data[0]
+
+The database holds the data registers as ``u_frame_control.pin_data\[0\]_reg``, with the brackets
+escaped, and the step looks them up unescaped. The bound tries both spellings. On the trial's
+global placement (3_3_place_gp.odb), before that step, the bound found all fifteen registers and
+measured where global placement had left them, 847 to 2,504 um from their pins::
+
+   FAIL u_frame_control.pin_line_start_reg is 2503.5 um from its pin pix_in_line_start, beyond 50 um
+   FAIL u_frame_control.pin_data[3]_reg is 847.4 um from its pin pix_in_data[3], beyond 50 um
+
+The bound has therefore not yet been seen to pass, and ``make floorplan-check-fault`` has not been
+run on a database with the stage in place. Both wait for a placed database of the stage.
 
 Stage timing on a bad input
 ---------------------------

@@ -14,6 +14,7 @@ proc um {value} {
 }
 
 if {[catch {
+    source [file join [file dirname [info script]] pin_stage_bound.tcl]
     read_db $::env(CHECK_ODB)
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -427,6 +428,15 @@ if {[catch {
         fail "pixel chains hold $shortest to $longest flops, more than 10% apart"
     } else {
         pass "chains: [dict values $lengths] flops, each on one clock"
+    }
+
+    # pixel input registers at their pins
+    lassign [pin_stage_bound $block] findings summary
+    foreach finding $findings {
+        fail $finding
+    }
+    if {[llength $findings] == 0} {
+        pass $summary
     }
 } message]} {
     puts "FAIL the check could not run: $message"
