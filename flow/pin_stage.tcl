@@ -8,9 +8,10 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set inset [expr {round(4.0 * $dbu)}]
 
+# the database keeps the brackets of a flattened register's bit escaped
 proc pin_stage_register {port} {
     set name [string map {pix_in_ pin_} $port]
-    regsub {\[(\d+)\]$} $name {[\1]} name
+    regsub {\[(\d+)\]$} $name {\\[\1\\]} name
     return u_frame_control.${name}_reg
 }
 
@@ -37,8 +38,9 @@ proc port_side_cells {iterm port depth} {
     return {}
 }
 
-set moved 0
-set side_cells 0
+set registers 0
+set moves {}
+set repeaters {}
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     if {![string match pix_in_* $port]} continue
@@ -46,20 +48,34 @@ foreach bterm [$block getBTerms] {
     if {$register eq "NULL"} {
         utl::error FLW 930 "no pin-stage register [pin_stage_register $port] for $port"
     }
-    set path [port_side_cells [$register findITerm D] $port 3]
+    set path [port_side_cells [$register findITerm D] $port 8]
     if {[lindex $path end] ne "FOUND"} {
-        utl::error FLW 931 "[$register getName] is not reached from $port through at most three cells"
+        utl::error FLW 931 "[$register getName] is not reached from $port through at most eight cells"
     }
     set pin [$bterm getBBox]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    $register setLocation [expr {[$core xMin] + $inset}] $y
+    lappend moves $register $y
+    incr registers
+
+    # the port buffer and the gate stay, with the register; repeaters of the long wire are taken out
     foreach inst [lrange $path 0 end-1] {
-        $inst setLocation [expr {[$core xMin] + $inset}] $y
-        incr side_cells
+        set input_net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        set on_port [expr {[llength [$input_net getBTerms]] > 0}]
+        if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]] && !$on_port} {
+            lappend repeaters [$inst getName]
+        } else {
+            lappend moves $inst $y
+        }
     }
-    incr moved
 }
-if {$moved != 15} {
-    utl::error FLW 932 "$moved pin-stage registers found, not 15"
+if {$registers != 15} {
+    utl::error FLW 932 "$registers pin-stage registers found, not 15"
 }
-utl::info FLW 933 "$moved pin-stage registers and $side_cells cells on their port side moved beside their pins"
+if {[llength $repeaters] > 0} {
+    remove_buffers {*}$repeaters
+}
+foreach {inst y} $moves {
+    $inst setLocation [expr {[$core xMin] + $inset}] $y
+}
+utl::info FLW 933 "$registers pin-stage registers and [expr {[llength $moves] / 2 - $registers}] cells on their port side moved beside\
+    their pins, [llength $repeaters] repeaters taken out"
