@@ -32,6 +32,8 @@ Each check was seen to fail on a bad input:
      - ``channel west of bank 0 slice 0 is 59.8 um``
    * - run 17's placed database, from before the pin stage
      - ``u_frame_control.pin_valid_reg is missing or not placed (port pix_in_valid)``
+   * - trial t20's placed database with the line-start register moved 200 um east
+     - ``u_frame_control.pin_line_start_reg is 220.3 um from its pin pix_in_line_start, beyond 50 um``
 
 The first draft of the chain-end rule flagged a chain that ended on a snapshot register, whose
 only load is a register of the other clock. That is a qualified crossing, not a synchronizer, so
@@ -78,8 +80,24 @@ measured where global placement had left them, 847 to 2,504 um from their pins::
    FAIL u_frame_control.pin_line_start_reg is 2503.5 um from its pin pix_in_line_start, beyond 50 um
    FAIL u_frame_control.pin_data[3]_reg is 847.4 um from its pin pix_in_data[3], beyond 50 um
 
-The bound has therefore not yet been seen to pass, and ``make floorplan-check-fault`` has not been
-run on a database with the stage in place. Both wait for a placed database of the stage.
+The trial was resumed in its clone at commit fdc6ead, which looks the registers up by their
+escaped names, and kept its global placement. The flow's step then reported::
+
+   [INFO FLW-0933] 15 pin-stage registers and 17 cells on their port side moved beside their pins, 28 repeaters taken out
+
+On the trial's 3_place.odb (sha1 89415dab0992306fd9cd4875c3cd5ef9b603eb43) the floorplan check
+passed every section, ``make pin-stage-check`` passed, and ``make floorplan-check-fault`` saw the
+one expected finding::
+
+   ok   15 pin-stage registers within 50 um of their pins, worst 32.3 um (u_frame_control.pin_data[4]_reg)
+   floorplan check: 0 findings
+
+   moved u_frame_control.pin_line_start_reg 200 um east, in memory
+   FAIL u_frame_control.pin_line_start_reg is 220.3 um from its pin pix_in_line_start, beyond 50 um
+   floorplan check: 1 findings
+   floorplan-check-fault: the moved register failed as expected
+
+The bound has not yet been run on a routed database with the stage.
 
 Stage timing on a bad input
 ---------------------------
