@@ -46,11 +46,11 @@ foreach bterm [$block getBTerms] {
     if {![string match pix_in_* $port]} continue
     set register [$block findInst [pin_stage_register $port]]
     if {$register eq "NULL"} {
-        utl::error FLW 930 "no pin-stage register [pin_stage_register $port] for $port"
+        utl::error FLW 911 "no pin-stage register [pin_stage_register $port] for $port"
     }
     set path [port_side_cells [$register findITerm D] $port 8]
     if {[lindex $path end] ne "FOUND"} {
-        utl::error FLW 931 "[$register getName] is not reached from $port through at most eight cells"
+        utl::error FLW 912 "[$register getName] is not reached from $port through at most eight cells"
     }
     set pin [$bterm getBBox]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -69,7 +69,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$registers != 15} {
-    utl::error FLW 932 "$registers pin-stage registers found, not 15"
+    utl::error FLW 913 "$registers pin-stage registers found, not 15"
 }
 if {[llength $repeaters] > 0} {
     remove_buffers {*}$repeaters
@@ -77,5 +77,5 @@ if {[llength $repeaters] > 0} {
 foreach {inst y} $moves {
     $inst setLocation [expr {[$core xMin] + $inset}] $y
 }
-utl::info FLW 933 "$registers pin-stage registers and [expr {[llength $moves] / 2 - $registers}] cells on their port side moved beside\
+utl::info FLW 914 "$registers pin-stage registers and [expr {[llength $moves] / 2 - $registers}] cells on their port side moved beside\
     their pins, [llength $repeaters] repeaters taken out"
