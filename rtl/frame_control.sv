@@ -47,6 +47,7 @@ module frame_control (
   logic        input_open;
   logic [10:0] width_last;
   logic        width_ok;
+  logic [5:0]  buffer_seen;
   logic [5:0]  buffer_level;
   logic        output_held;
   logic        prep_ready;
@@ -99,7 +100,7 @@ module frame_control (
   logic        stage1_line_first;
   logic        stage1_frame_first;
 
-  logic [13:0] issue_history;
+  logic [14:0] issue_history;
   logic [3:0]  in_flight;
 
   // pin stage
@@ -335,6 +336,7 @@ module frame_control (
       input_open <= 1'b0;
       width_last <= 11'd0;
       width_ok <= 1'b0;
+      buffer_seen <= 6'd0;
       buffer_level <= 6'd0;
       output_held <= 1'b0;
       prep_ready <= 1'b0;
@@ -377,7 +379,7 @@ module frame_control (
       stage1_issue <= 1'b0;
       stage1_line_first <= 1'b0;
       stage1_frame_first <= 1'b0;
-      issue_history <= 14'd0;
+      issue_history <= 15'd0;
       in_flight <= 4'd0;
       settings_load <= 1'b0;
       busy <= 1'b0;
@@ -397,7 +399,10 @@ module frame_control (
       // settings and output-side copies
       width_last <= active_width - 11'd1;
       width_ok <= active_width >= 11'd3;
-      buffer_level <= buffer_count;
+      // The buffer count is taken two clocks late and the in-flight count spans 15 edges, as before
+      // the pin stage, so the end-of-frame lines are paced at the same clocks, counted at the pins.
+      buffer_seen <= buffer_count;
+      buffer_level <= buffer_seen;
       output_held <= output_valid;
       prep_ready <= prep_done;
       if (token_line_first_next) begin
@@ -497,8 +502,8 @@ module frame_control (
       window_frame_first <= stage1_frame_first;
 
       // pixels between issue and the output stage's count
-      issue_history <= {issue_history[12:0], token_issue_next};
-      in_flight <= in_flight + 4'(token_issue_next) - 4'(issue_history[13]);
+      issue_history <= {issue_history[13:0], token_issue_next};
+      in_flight <= in_flight + 4'(token_issue_next) - 4'(issue_history[14]);
 
       // events
       settings_load <= frame_start;
