@@ -258,4 +258,5 @@ clean-flow:
 
 # the project's own netlist checks
 include tests/checks.mk
+include tests/differential.mk
 include views.mk

@@ -217,3 +217,50 @@ The four survivors are the same lost resets. The sign-off check's own bounded pr
 ``make formal`` on the same commit passed in 11 minutes (generated_valid 638 s, win_line_first
 41 s, frame_count 4 s), ``make formal-fault`` passed, and ``make formal`` with
 ``LOST_RESET_CASES=input_open`` failed as it must.
+
+Differential check of the pin stage
+-----------------------------------
+
+``make differential`` builds the RTL of commit c0466e2, from before the pin stage, with its modules
+and package prefixed ``old_``, beside the RTL in rtl/, and drives both from the same pins in one
+Verilator model (tests/differential). Every output port is compared in every cycle of its clock, and
+so are the pixel-side status event flags, the sticky bits, FRAME_COUNT and PENDING. The window, the
+weights and basis outputs, and the gain and correction of each pixel are compared in issue order.
+Six seeds drive random traffic with both resets, input faults, short blanking and ready drops of 1
+to 499 clocks, and three drive legal input only, with ready drops of up to 32 clocks. Each runs
+200,000 ``pix_clk`` cycles, three at a time. A pixel, event or other difference fails the check, and
+so does a seed without its RESULT line or a build error. BUSY and PENDING in STATUS and COMMIT reads
+may differ and are counted. PENDING stays up longer for the reason given in the plan's Crossings
+section, and BUSY is not defined to the cycle. ``make differential-fault`` runs the same check with
+the RTL of commit 7b0a496, before the end-of-frame pacing was fixed, and passes only if that run
+fails on pixel or event differences.
+
+On commit e334247 the check passed in 1 min 48 s::
+
+   total over 9 seeds: pixel 0, event 0, other 0, busy 68, pending 211, busy_and_pending 1, pending_state 1604
+   PENDING falls later by hclk cycles: -1: 0, 0: 30, 1: 589, 2: 502, 3: 3, beyond: 0
+   DIFFERENTIAL PASS: no pixel, event or other difference
+
+Of the 1,124 falls of PENDING in the nine seeds, 1,091 came one or two ``hclk`` cycles later than
+before the stage, 30 came in the same cycle and 3 came three cycles later. The three-cycle cases were
+not traced further. No frame start near a COMMIT loaded in one design and not in the other (97
+cases), and 2 COMMITs that only one design would have taken were written as 0 to both.
+
+With the RTL of commit 7b0a496 the run failed as it must, and ``make differential-fault`` passed. Pixel
+differences showed in four of the six random seeds (20 to 118 each) and event differences in all nine::
+
+   total over 9 seeds: pixel 228, event 122, other 45, busy 69, pending 211, busy_and_pending 1, pending_state 1604
+   DIFFERENTIAL FAIL: 228 pixel, 122 event, 45 other differences
+   differential-fault: the RTL of 7b0a496 failed as expected
+
+The other differences are ``irq``, FRAME_DONE and FRAME_COUNT reaching software one edge apart,
+which follows from the early frame done. That run took 1 min 54 s. With ``DIFFERENTIAL_FAULT=e334247`` the same target failed ("the RTL of
+e334247 passed"), as it must when its run passes.
+
+The check does not cover metastability. The synchronizers have no delay, so both designs see each
+crossing at the same edge, and only the phase walk of ``hclk`` against ``pix_clk`` moves it.
+The model is two-state and starts from zero, and the RTL's assertions are not compiled. Frames are
+16 to 40 pixels wide and 8 to 14 lines high, at the planned three bases. The coefficient map is
+written only to the idle bank or to plain storage, scan and ``test_mode`` stay at 0, and a COMMIT
+while the two PENDING bits differ is masked, so the refusal itself is not compared. The comparison
+is with c0466e2, so any later change at the pins will also fail it until the base commit moves.
