@@ -1,7 +1,7 @@
 lens_deconv design review
 =========================
 
-The plan was reviewed against the requirements for faults in ordinary operation, at limits, on errors and at mode changes, and against its own budgets. Each row gives the failing case, its severity, the fix now in the plan (or the reason for none), and the bench run or flow run that covers it. Bench runs are named by their plusargs (see the README). Rows 1 to 12 come from the first review of the plan, rows 13 to 16 from a second review of the plan and the specification.
+The plan was reviewed against the requirements for faults in ordinary operation, at limits, on errors and at mode changes, and against its own budgets. Each row gives the failing case, its severity, the fix now in the plan (or the reason for none), and the bench run or flow run that covers it. Bench runs are named by their plusargs (see the README). Rows 1 to 12 come from the first review of the plan, rows 13 to 16 from a second review of the plan and the specification. Rows 17 to 23 come from the review of the pin-stage change (commits 7b0a496, 1b0cf85 and fdc3ff8).
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,38 @@ The plan was reviewed against the requirements for faults in ordinary operation,
      - medium
      - Each end-of-frame line starts only when its weights are complete (plan, Frame sequencing).
      - test=map: 16 x 8 frame with tile 16
+   * - 17
+     - The pin-stage step looked up the data registers by unescaped names, while the database keeps ``u_frame_control.pin_data\[3\]_reg``, so placement stopped at FLW-0930.
+     - high
+     - The step uses the escaped names (commit fdc6ead). Trial t20 stopped on it before the fix.
+     - trial t20's placement; the floorplan check's pin-stage bound
+   * - 18
+     - The plan described a floorplan-check bound on the pin-stage registers that no script held.
+     - medium
+     - scripts/pin_stage_bound.tcl holds each register within 50 um of its pin (commit 186b732).
+     - ``make floorplan-check``, ``make pin-stage-check`` on the routed database, ``make floorplan-check-fault`` (runs/flow_checks.rst)
+   * - 19
+     - When the end-of-frame lines wait for buffer room, their pixels leave a clock earlier than before the stage and frame done is raised one ``pix_clk`` earlier.
+     - low
+     - The room check takes the buffer count two clocks late and counts 15 edges in flight, as before the stage (commit e334247).
+     - ``make differential``; ``make differential-fault`` on the RTL of 7b0a496
+   * - 20
+     - PENDING reads 1 for one or two more ``hclk`` cycles, because the pixel side takes the commit request one ``pix_clk`` later. A COMMIT in that window is refused, since PENDING reads 1.
+     - low
+     - None. The interface manual gives PENDING no cycle count, and software polls it (interface manual, Software sequence). The frame in which a COMMIT loads is unchanged.
+     - ``make differential`` (PENDING counts)
+   * - 21
+     - BUSY reads 0 in single ``hclk`` cycles in which it read 1 before the stage.
+     - allowed
+     - None. BUSY is not defined to the cycle (interface manual, Registers).
+     - ``make differential`` (BUSY counts)
+   * - 22
+     - BUSY reads 1 in single ``hclk`` cycles in which it read 0 before the stage.
+     - allowed
+     - None, for the same reason.
+     - ``make differential`` (BUSY counts)
+   * - 23
+     - The +5.73 ns setup slack of the old limiter stage 12, on which the merged stage rests, was in no run record.
+     - info
+     - The figure comes from an STA of run 17's final database with sign-off's ss extraction (an endpoint report of every ``pix_clk`` endpoint), recorded in runs/pin_stage.rst.
+     - runs/pin_stage.rst
