@@ -249,7 +249,7 @@ Every port is timed in the block against the mean clock arrival over the registe
      - 12.5 ns from the pin to the registers inside the block, no hold check
      -
 
-Since the RTL of release 1.2 (commit 7b0a496), each of the fifteen pixel inputs ends on a register placed beside its pin, so the input budget covers only the port buffer and a short wire (lens_deconv plan, section Pixel input crossing). Run 14 was built from the RTL before that stage, and its offsets and figures in this manual describe pixel inputs whose paths ran through the frame decode near (2250, 530) um before their first register.
+Since the RTL of release 1.2 (commits 7b0a496 and e334247), each of the fifteen pixel inputs ends on a register placed beside its pin, so the input budget covers only the port buffer and a short wire (lens_deconv plan, section Pixel input crossing). Run 14 was built from the RTL before that stage, and its offsets and figures in this manual describe pixel inputs whose paths ran through the frame decode near (2250, 530) um before their first register.
 
 The block assumed that each input is driven by a ``sky130_fd_sc_hd__buf_2`` and that each output drives 20 fF. A chip driver with a slower edge, or a larger load, uses up part of the budget. In ``shift`` every timed port has 10 ns in and out.
 
