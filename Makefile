@@ -167,14 +167,14 @@ clock-report:
 # The final database, after the repair, is timed on sign-off's extraction for the drift table.
 flow-figures:
 	mkdir -p $(FIGURES)
-	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_OUT=$(FIGURES)/place.txt $(STAGE_TIMING) > $(FIGURES)/place.log
-	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_PROPAGATED=1 STAGE_OUT=$(FIGURES)/cts.txt $(STAGE_TIMING) > $(FIGURES)/cts.log
-	STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_PROPAGATED=1 STAGE_GRT=1 STAGE_OUT=$(FIGURES)/grt.txt \
+	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_OUT=$(FIGURES)/place.txt STAGE_CLASSES=$(FIGURES)/place_classes.txt $(STAGE_TIMING) > $(FIGURES)/place.log
+	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_PROPAGATED=1 STAGE_OUT=$(FIGURES)/cts.txt STAGE_CLASSES=$(FIGURES)/cts_classes.txt $(STAGE_TIMING) > $(FIGURES)/cts.log
+	STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_PROPAGATED=1 STAGE_GRT=1 STAGE_OUT=$(FIGURES)/grt.txt STAGE_CLASSES=$(FIGURES)/grt_classes.txt \
 		STAGE_NET_DELAYS=$(FIGURES)/grt_net_delays.txt $(STAGE_TIMING) > $(FIGURES)/grt.log
 	STAGE_ODB=$(RESULTS)/5_3_fillcell.odb STAGE_PROPAGATED=1 STAGE_SPEF=$(RESULTS)/5_4_eco_before_slow.spef \
-		STAGE_OUT=$(FIGURES)/route.txt STAGE_NET_DELAYS=$(FIGURES)/route_net_delays.txt $(STAGE_TIMING) > $(FIGURES)/route.log
+		STAGE_OUT=$(FIGURES)/route.txt STAGE_NET_DELAYS=$(FIGURES)/route_net_delays.txt STAGE_CLASSES=$(FIGURES)/route_classes.txt $(STAGE_TIMING) > $(FIGURES)/route.log
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_PROPAGATED=1 STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-		STAGE_OUT=$(FIGURES)/final.txt $(STAGE_TIMING) > $(FIGURES)/final.log
+		STAGE_OUT=$(FIGURES)/final.txt STAGE_CLASSES=$(FIGURES)/final_classes.txt $(STAGE_TIMING) > $(FIGURES)/final.log
 	python3 scripts/flow_figures.py $(FIGURES)/grt.txt $(FIGURES)/grt_net_delays.txt \
 		$(FIGURES)/route.txt $(FIGURES)/route_net_delays.txt placement=$(FIGURES)/place.txt \
 		post-tree=$(FIGURES)/cts.txt global-route=$(FIGURES)/grt.txt \
