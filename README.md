@@ -39,16 +39,32 @@ Release 1.1 was not released. Its final run, run 17 (commit 51b0384), reached SI
 
 The SRAM views are typical only, so every timing figure that rests on them is an estimate. The flow figures come from the stage script of commit c51d62d, which reads the parasitics before the SDC as sign-off does (runs/correlation.rst).
 
+## Release 1.2
+
+Release 1.2 registers the fifteen pixel inputs beside their west pins, where the block's worst setup path at ss began on runs 14 and 17 (plan, section Pixel input crossing). The RTL moved after freeze for this at commits 7b0a496 and e334247 and is frozen again at e334247. Its final run has not been made, so it is not released and release 1.0 stays the release.
+
+| figure | before the stage: run 14 (commit 003b838) | release 1.2 so far: trial t20 |
+|---|---|---|
+| worst setup path at ss | `pix_in_frame_start` to `write_slot[2]`, +0.361 ns at sign-off | a basis convolver's operand register to its first adder row, +0.128 ns on the routed database before its repair |
+| pixel input crossing at ss | +0.361 ns at sign-off | pin stage to the frame decode +1.103 ns, to the line-buffer read enables +0.753 ns, on the same database |
+| latency | 3 L + 18 | 3 L + 18 (bench: latency excess 18 cycles, as before) |
+| cells at synthesis | 44,020 (commit c4bd81a) | 44,151 (commit 7b0a496; e334247 adds six flops) |
+
+The clock that the stage adds is taken back at the end of the pipeline, where the limiter's final addition and clamp share one stage. Behaviour at the pins is that of the design before the stage in every cycle but two register bits: PENDING stays up one or two `hclk` cycles longer, and BUSY differs for single cycles (`make differential`, runs/rtl_verification.rst). The RTL of e334247 passes `signoff run --only lock,design,bench,coverage,mutants` (16 of 16 bench items, coverage, mutants) and the formal proofs. The flow places the stage registers beside their pins (flow/pin_stage.tcl), and the floorplan check holds them within 50 um there and on the routed database (`make pin-stage-check`).
+
+Trial t20 ran `make signoff` on a clean clone with the guard bands of release 1.1, and trials t20b and t20c repeated its tree, global route and routed repair with raised setup margins (runs/pin_stage.rst). On t20 the pixel inputs no longer set the margin: the worst paths are in the basis convolvers, where the window's clock gate is clocked up to 2 ns after the adders it feeds, and on `pix_out_ready` into the output stage. With the margins raised by 0.40 ns, t20b reached +0.455 ns after the tree and +0.287 ns at global route. The routed repair of t20 stopped on a pin without an access point (DRT-1231), and the repair now routes the design again on its guides when that happens (flow/eco.tcl). The guard bands were derived again from t20's drift and committed, with the release target below, before the final run (runs/margins.rst).
+
+Release 1.2 is released if its final run, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of one commit with an empty build/ on 12 threads and the lock compared, reaches SIGNOFF PASS, meets again every target that run 14 met (target by target: a figure that moves by a few picoseconds inside its limit is not a loss and is reported as measured), and reads setup slack at ss above run 14's +0.361 ns. A flow figure that run 14 missed and 1.2 meets is a gain, and one that 1.2 still misses stays in signoff/pending with its figure and cause. Otherwise release 1.0 stays the release.
+
 ## What is open
 
-signoff/pending lists two open items, release 1.1 (above) and the flow figures. Both flow figures missed on run 14. Run 17 met the global-route figure (0.086 ns apart), partly through its loss of setup on the pixel input path, and read 33.7% for the wire delay, which no set of layer values moves past 35.8% (runs/correlation.rst).
-
-Release 1.2 adds a register stage on the fifteen pixel inputs at the west pins, where the worst setup path at ss starts (+0.361 ns on run 14; plan, section Pixel input crossing). Its final run has not been made.
+signoff/pending lists three open items: release 1.1, release 1.2 (both above) and the flow figures. Both flow figures missed on run 14. Run 17 met the global-route figure (0.086 ns apart), partly through its loss of setup on the pixel input path, and read 33.7% for the wire delay, which no set of layer values moves past 35.8% (runs/correlation.rst). On trial t20 global route read 0.172 ns from the routed database before its repair (runs/pin_stage.rst).
 
 Known limitations:
 
 - Long nets stay mostly on met1 and met2, and some go round the middle macro row at up to three times their straight length (runs/long_wires.rst).
 - Inside `pix_clk` the registers spread over about 4.8 ns of clock latency at ss, which hold buffers absorb. On run 14 the read clocks of bank 0 slices 1 and 2 lead their capture registers by 0.81 and 0.62 ns, which the read data gains in setup and loses in hold. The scan chains carry a few long wires to their ends (runs/clock_tree.rst).
+- The basis convolvers' operand registers are clocked up to 2 ns after the adders they feed, because the transition repair adds levels to the window gate's tree alone, and `pix_out_ready` has 3.4 ns from the east pins to the output stage's pointers. Both set the setup margin of release 1.2's trials and are met by repair to raised margins, not at their cause (plan, section Pixel input crossing).
 - Two lost-reset mutants survive (active_enable and row_fraction_q), whose proofs were not decided in 30 minutes (runs/rtl_verification.rst).
 - The hand-off timing models leave out the inputs' driving cell, so the chip's drivers set the inputs' hold margin (integration manual, section Timing models).
 - Detailed route repeats byte for byte at the pinned 12 threads, but databases written in other folders differ from resizing on, so routed figures are those of their run (runs/flow_checks.rst).
