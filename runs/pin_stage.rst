@@ -141,3 +141,25 @@ It repairs setup on a fifth of the violating endpoints (TNS_END_PERCENT 20), so 
 reach 60 um or more past their pins. Routed anew in a session of their own on t20's 5_1_grt.odb, with
 each net recreated inside an incremental route, they got routes of the same extent, so they are not
 stale guides (plan, section Repair before detailed routing).
+
+Routed repair
+-------------
+
+t20's repair on its routed database (flow/eco.tcl, margin 0.05 ns) changed 717 cells and set 1,302
+nets to be routed again, and its detailed route stopped::
+
+   [INFO FLW-0980] before repair: setup_wns 0.128 setup_tns 0.000 hold_wns -0.039 slew 20 capacitance 0 macro_capacitance 0 fanout 0 antenna 55 open_nets 0 drc 0
+   [ERROR DRT-1231] Pin u_ahb_regs.gen_gain\[2\].gain_word_q\[9\]_reg/RESET_B does not have access point
+
+The run went on to finish and sign-off on the unrepaired database, and was stopped there. t20c, the
+same routed database repaired at a margin of 0.45 ns (795 cells, 1,393 nets), stopped on the same pin.
+So the pin does not depend on which cells the repair changes. It is a met1 pin in the middle of an
+unchanged sdfrtp_1 with free sites on both sides, on the bus reset net (``net12122``, 21 pins), which
+both repairs routed again. The full detailed route had reached the pin; in the repair's route, with
+the wires of every other net in place, it had no access point. A one-site padding of the new cells was tried first and dropped before its run ended,
+once t20c had shown that the cells the repair moves are not the cause.
+
+flow/eco.tcl now catches DRT-1231 from the detailed route, takes out the wires of every signal net and
+routes them all again on the guides that they keep. t20 was resumed a third time with that script::
+
+   [WARNING FLW-0979] detailed route stopped on a pin without an access point, all 49954 wires taken out and routed again

@@ -37,7 +37,7 @@ eco-wB2,commit 6598713,routed repair,0.152,0.0,0.050,,0,,,eco.rst,second round o
 route-12,commit e4c9a67,detailed route,0.386,0.0,0.185,0,0,,,signoff_run12.rst,func at ss on the repair's extraction (kit max rules) before the repair; 68 antenna nets; 165 slew and 4 capacitance misses in the flow SDC; 0 open nets
 eco-12,commit e4c9a67,routed repair + sign-off,0.401,,0.036,0,0,405852,47.7,signoff_run12.rst,SIGNOFF FAIL on electrical only (12 slew pins at ss up to 1.088 ns; one SRAM pin 0.11 fF over); 27 checks pass; antenna 0; port skew 0.281 ns; IR 0.71%; power 145.1 mW; clock-slew 64 pins; flow figures missed; guard bands held
 eco12b,commit e4c9a67,routed repair,0.215,0.0,0.050,,0,,,eco.rst,second round on run 12's repaired database; fanout 4 to 0; slew 12 to 12; stopped in finish and not signed off
-e13,commit c1aed5c + repeaters (first version),routed repair + sign-off,0.387,,0.051,,0,406290,,,,eco.rst,second round on eco12b with repeaters at half the route resistance; slew 12 to 0; sign-off failed electrical only on dout1[8] 27.67 fF (that version buffered no SRAM output: units); 22 min on 8 threads
+e13,commit c1aed5c + repeaters (first version),routed repair + sign-off,0.387,,0.051,,0,406290,,eco.rst,second round on eco12b with repeaters at half the route resistance; slew 12 to 0; sign-off failed electrical only on dout1[8] 27.67 fF (that version buffered no SRAM output: units); 22 min on 8 threads
 e14,commit bd58a54,routed repair + electrical and slack,0.387,,0.051,,0,,,eco.rst,same start as e13; 5 repeaters and buffers at dout1[8] and dout1[20]; slew 12 to 0 and SRAM output capacitance 2 to 0; signoff --only electrical slack passed; 31 min on 4 threads
 route-13,commit bd58a54,detailed route,0.386,0.0,0.186,0,0,,,signoff_run13.rst,12 threads; func at ss on the repair's extraction before the repair (stage script); the repair's own count read +0.203 ns with 198 slew and 4 capacitance misses and 62 antenna nets; 0 open nets; placement to global route repeat run 12
 eco-13,commit bd58a54,routed repair + sign-off,0.338,,0.043,0,0,405903,,signoff_run13.rst,SIGNOFF PASS in both modes at every corner (28 passed); 5 repeaters and 4 SRAM output buffers; slew and capacitance 0; antenna 0; port skew 0.264 ns; IR 0.71%; power 145.1 mW; clock-slew 64 pins and both flow figures missed; guard bands held; 3 h 49 min to the verdict on 12 threads
@@ -58,3 +58,10 @@ run-16r,commit 2d692f7 on run 16's build,routed repair check and finish again,0.
 r17b,commit 8c41e3a on run 16's 5_1_grt.odb,repair on the global-route estimate,0.018,0.000,,0,,,,long_wires.rst,flow/grt_repair.tcl in a session of its own: design repair on global-route parasitics (31 buffers on 25 nets; slew pins 138 to 0; setup -0.101 to -0.055) then setup repair at the band (+0.018) and one antenna round (5 diodes; 0 nets left); func at ss alone +0.018 (make flow-figures' script); 2 min at 12 threads; r17c (commit 51b0384) gave the same log
 d17,r17b's 5_1_grt.odb (commit 8c41e3a),detailed route,0.100,0.000,0.254,0,0,,,long_wires.rst,ORFS detailed route and fill at 4 threads beside run 17 (72 min of detailed route; 0 violations); extracted at ss by flow/eco_extract.tcl and timed by scripts/stage_timing.tcl: +0.100 ns before the repair against +0.018 at global route (0.082 apart; run 16: 0.452); worst path pix_in_line_start to write_slot[2] through the design repair's buffer wire14649 on the 2 mm input net (run 16: +0.350 through pix_in_frame_start)
 run-17,commit 8c41e3a fast-forwarded to 51b0384 during placement,signoff,0.101,0.000,0.048,0,0,405209,47.7,signoff_run17.rst,make signoff from a fresh clone with the lock compared; SIGNOFF PASS (29 passed); logs equal to run 16's through global route and to r17c's in the repair on the global-route estimate; detailed route 41 min: 20 slew 0 fanout 65 antenna before repair; routed repair 623 cells 1241 nets; flow figures: global route 0.086 ns apart (met) and 33.7% (missed); setup at ss +0.101 against run 14's +0.361 so 1.1 is not released
+t20,commit 7b0a496 to 3_3 then fdc6ead,placement,0.187,0.000,-0.189,,,,,pin_stage.rst,make signoff of a clean clone beside the lock at 12 threads; stopped first at 3_4 on FLW-0930 (escaped register names) and resumed in its clone at fdc6ead from its global placement; worst path pix_out_ready to write_pointer; pin stage 15 registers within 32.3 um of their pins
+t20,same,post-tree,0.118,0.000,0.087,,,,,pin_stage.rst,worst path a basis convolver operand to its first adder row (window gate tree 2 ns late)
+t20,same,global route,-0.044,-0.044,0.100,0,,,,pin_stage.rst,after flow/grt_repair.tcl; slew pins 197 to 0; 0.172 ns below the routed database before repair
+t20,same,detailed route (before repair),0.128,0.000,0.100,0,0,,,pin_stage.rst,extraction of the routed repair; its repair stopped in detailed route on DRT-1231 (u_ahb_regs.gen_gain[2].gain_word_q[9]_reg/RESET_B)
+t20b,t20's 3_place.odb (fdc6ead),post-tree,0.455,0.000,0.185,,,,,pin_stage.rst,SETUP_MARGIN_CTS 0.45 at 3 threads
+t20b,same,global route,0.287,0.000,0.151,0,,,,pin_stage.rst,SETUP_MARGIN_GRT 0.40; repair on the estimate -0.419 to +0.258 in the flow SDC
+t20c,t20's routed database (fdc6ead),routed repair,,,,,,,,pin_stage.rst,SETUP_MARGIN_DRT 0.45 at 4 threads; repair reached +0.313 in the flow SDC (RSZ-0062) and its detailed route stopped on DRT-1231 at the same pin as t20
