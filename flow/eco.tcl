@@ -238,7 +238,25 @@ foreach net [dict values $reroute] {
 utl::info FLW 982 "[llength $changed_cells] cells changed, [dict size $reroute] nets routed again"
 global_route -end_incremental -allow_congestion
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# A pin of a net routed again can find every access point covered by the wires of nets that stay
+# routed: trial t20 stopped at u_ahb_regs.gen_gain[2].gain_word_q[9]_reg/RESET_B (DRT-1231), with
+# two different repairs. The detailed route then runs again with every signal wire taken out, on
+# the guides that the nets keep.
+proc route_repaired {block} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} return
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+    utl::warn FLW 979 "detailed route stopped on a pin without an access point, all $removed wires taken out and routed again"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+route_repaired $block
 
 # Nets routed again can break the antenna rule anew (4 nets of eco-10, on nets that it had routed
 # again), so antenna repair and detailed route follow in up to five rounds, as the flow does after
@@ -253,7 +271,7 @@ for {set round 1} {$round <= 5} {incr round} {
         utl::warn FLW 989 "antenna repair after routing stopped ([lindex $failure 0]), its [lindex $failure 1] diodes taken out"
         break
     }
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    route_repaired $block
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
