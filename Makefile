@@ -99,7 +99,9 @@ $(ECO_DONE): $(RESULTS)/5_3_fillcell.odb
 		$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_before_$$corner ECO_ODB=5_route.odb ECO_CORNER=$$corner \
 			ECO_SPEF=5_4_eco_before_$$corner.spef; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || \
+		{ grep -q "FLW-0979" $(FLOW_WORK)/logs/sky130hd/lens_deconv/base/5_4_eco.log && \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_reroute; }
 	if [ -f $(RESULTS)/5_4_eco.odb ]; then \
 		for corner in slow fast; do \
 			$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_after_$$corner ECO_ODB=5_4_eco.odb ECO_CORNER=$$corner \

@@ -7,6 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/eco_classes.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(PROJECT_DIR)/scripts/open_pins.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -146,25 +147,6 @@ repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_BUFFER_CELLS)
-# A diode that the antenna repair cannot legalize stops it midway (DPL-0036) and leaves its diodes
-# unplaced, so on failure every diode that it added is taken out again. Returns empty on success,
-# else the repair's message and the number of diodes taken out.
-proc antenna_round {block} {
-    set diodes_before [lmap inst [$block getInsts] {expr {[string match ANTENNA* [$inst getName]] ? [$inst getName] : [continue]}}]
-    set kept_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
-    foreach net $kept_nets { $net setDoNotTouch 0 }
-    set failed [catch {repair_antennas -iterations 1 -ratio_margin 10} message]
-    foreach net $kept_nets { $net setDoNotTouch 1 }
-    if {!$failed} { return {} }
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match ANTENNA* [$inst getName]] || [$inst getName] in $diodes_before} continue
-        foreach iterm [$inst getITerms] { $iterm disconnect }
-        odb::dbInst_destroy $inst
-        incr removed
-    }
-    return [list $message $removed]
-}
 if {[dict get $before_classes antenna] > 0} {
     set failure [antenna_round $block]
     if {[llength $failure] > 0} {
@@ -238,49 +220,18 @@ foreach net [dict values $reroute] {
 utl::info FLW 982 "[llength $changed_cells] cells changed, [dict size $reroute] nets routed again"
 global_route -end_incremental -allow_congestion
 
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
 # A pin of a net routed again can find every access point covered by the wires of nets that stay
-# routed: trial t20 stopped at u_ahb_regs.gen_gain[2].gain_word_q[9]_reg/RESET_B (DRT-1231), with
-# two different repairs. The detailed route then runs again with every signal wire taken out, on
-# the guides that the nets keep.
-proc route_repaired {block} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} return
+# routed: trial t20 stopped at u_ahb_regs.gen_gain[2].gain_word_q[9]_reg/RESET_B (DRT-1231) with two
+# different repairs. A second detailed route in the same session then made no progress (5,413
+# violations through 64 iterations), so the database above is routed again in a session of its own
+# (flow/eco_reroute.tcl), with every signal wire taken out.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }
-    set removed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-    }
-    utl::warn FLW 979 "detailed route stopped on a pin without an access point, all $removed wires taken out and routed again"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    utl::warn FLW 979 "detailed route stopped on a pin without an access point, left to flow/eco_reroute.tcl"
+    exit 3
 }
-route_repaired $block
-
-# Nets routed again can break the antenna rule anew (4 nets of eco-10, on nets that it had routed
-# again), so antenna repair and detailed route follow in up to five rounds, as the flow does after
-# routing (on wB three rounds went from 23 nets to 5, 1 and 1). A round whose repair stops midway
-# has its new diodes taken out and ends the loop.
-for {set round 1} {$round <= 5} {incr round} {
-    set count [check_antennas]
-    utl::info FLW 988 "antenna round $round: $count nets over the ratio"
-    if {$count == 0} break
-    set failure [antenna_round $block]
-    if {[llength $failure] > 0} {
-        utl::warn FLW 989 "antenna repair after routing stopped ([lindex $failure 0]), its [lindex $failure 1] diodes taken out"
-        break
-    }
-    route_repaired $block
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Databases placed up to run 10 named each SRAM pin buffer and its output net alike
-# (sram_in_N), which the written netlist cannot hold, so those nets are renamed.
-foreach net [$block getNets] {
-    if {[regexp {^sram_in_(\d+)$} [$net getName] -> index]} {
-        $net rename sram_pin_$index
-    }
-}
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+finish_repaired_route $block
