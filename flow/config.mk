@@ -55,11 +55,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-# setup guard band of each stage's repair, derived in the margin record
-export SETUP_MARGIN_PLACE = 0.15
-export SETUP_MARGIN_CTS = 0.05
-export SETUP_MARGIN_GRT = 0.0
-export SETUP_MARGIN_DRT = 0.05
+# setup margin of each stage's repair: its guard band plus the release target of 0.40 ns at sign-off,
+# both derived in the margin record
+export SETUP_MARGIN_PLACE = 0.50
+export SETUP_MARGIN_CTS = 0.40
+export SETUP_MARGIN_GRT = 0.40
+export SETUP_MARGIN_DRT = 0.45
 
 # clock tree
 # One tree for each clock, with every clock gate and macro clock pin as a sink of it, so the tree

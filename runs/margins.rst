@@ -384,3 +384,92 @@ design: placement lost 0.090 ns, within its band of 0.15 ns. The loss is the pat
 the global-route estimate made slower (runs/signoff_run17.rst, Where setup went), so it comes from a
 repair after placement and not from the placement estimate. The repair's own count read +0.086 ns
 before and +0.082 ns after the repair on the routed database in the flow SDC, a loss of 0.004 ns.
+
+Release 1.2
+-----------
+
+The pin stage changed the design, and with it the paths that set the margin, so the bands were
+derived again before release 1.2's final run, from trial t20 (runs/pin_stage.rst). t20 ran the flow
+of release 1.2 with the bands of release 1.1 (0.15, 0.05, 0.00 and 0.05 ns). Its figures are those of
+scripts/stage_timing.tcl in func at ss_100C_1v60, the routed design before its repair on the repair's
+own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - loss to the routed design before repair (ns)
+     - band (ns)
+   * - placement
+     - +0.187
+     - 0.059
+     - 0.10
+   * - post-tree
+     - +0.118
+     - -0.010
+     - 0.00
+   * - global route
+     - -0.044
+     - -0.172
+     - 0.00
+   * - detailed route
+     - +0.128
+     -
+     - 0.05
+
+The bands follow the rule above: the loss from each stage to the routed design, rounded up to
+0.05 ns, and none where the stage gained. The band of the routed repair covers the difference
+between the repair's own reading and sign-off's. It was not derived again: t20's routed repair
+stopped in its detailed route on a pin without an access point (DRT-1231, runs/pin_stage.rst) and
+had not ended on the flow that mends it when the bands were committed, so t20 has no repaired
+database and no sign-off. The band keeps release 1.1's 0.05 ns, against which run 17 lost 0.003 ns.
+
+Release target
+~~~~~~~~~~~~~~
+
+Release 1.2 is released only with setup slack at ss above run 14's +0.361 ns. The bands alone aim the
+design at zero slack, and t20 shows where that leaves it: every stage repaired to about its band,
+and the routed database before its repair read +0.128 ns. Each stage therefore repairs to its band
+plus 0.40 ns, the target at sign-off, which clears +0.361 ns by 0.04 ns. The trials of the raised
+margins, on t20's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - stage and margin (ns)
+     - reached (ns)
+   * - t20b
+     - post-tree, 0.45
+     - +0.455 (t20 at 0.05: +0.118)
+   * - t20b
+     - global route, 0.40
+     - +0.287 on the estimate (t20 at 0.00: -0.044)
+   * - t20c
+     - routed repair, 0.45, from t20's routed database at +0.128
+     - +0.313 in the flow SDC, where the repair stopped (RSZ-0062)
+
+The tree and global route reach the raised margins or come within the estimate's pessimism of them
+(t20 gained 0.172 ns from global route to the routed design). The routed repair alone could not lift
+a database that arrived at +0.128 ns to 0.45, so the target rests on the earlier stages. The
+committed margins in flow/config.mk, set before the final run and not to be changed after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - band (ns)
+     - margin (ns)
+   * - placement
+     - 0.10
+     - 0.50
+   * - post-tree
+     - 0.00
+     - 0.40
+   * - global route
+     - 0.00
+     - 0.40
+   * - detailed route
+     - 0.05
+     - 0.45
