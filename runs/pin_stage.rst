@@ -163,3 +163,10 @@ flow/eco.tcl now catches DRT-1231 from the detailed route, takes out the wires o
 routes them all again on the guides that they keep. t20 was resumed a third time with that script::
 
    [WARNING FLW-0979] detailed route stopped on a pin without an access point, all 49954 wires taken out and routed again
+
+The retry in the same session made no progress. Its detailed route ran 64 iterations at 5,413
+violations with the wire length unchanged (2,472,244 um), and the run was stopped, since the check
+would have refused a database with those violations. flow/eco.tcl now writes the repaired, legalized
+database before its detailed route (5_4_eco_placed.odb) and stops on DRT-1231 with FLW-0979, and the
+recipe routes that database again in a session of its own (flow/eco_reroute.tcl), every signal wire
+taken out. A test of that path on t20's routed database started at 03:27.
