@@ -61,7 +61,13 @@ t20 does not have.
    [INFO FLW-0933] 15 pin-stage registers and 17 cells on their port side moved beside their pins, 28 repeaters taken out
 
 The floorplan check found the fifteen registers within 32.3 um of their pins on t20's 3_place.odb
-(runs/flow_checks.rst). Before the step they stood 847 to 2,504 um away.
+(runs/flow_checks.rst), and ``make pin-stage-check`` found the same on t20's routed database
+(5_route.odb, before its repair)::
+
+   ok   15 pin-stage registers within 50 um of their pins, worst 32.3 um (u_frame_control.pin_data[4]_reg)
+   pin-stage check: 0 findings
+
+Before the step they stood 847 to 2,504 um away.
 
 Trials
 ------
