@@ -70,7 +70,15 @@ them has a row in runs/runs.csv.
      - 20
      - passed
      -
+   * - 6adcc9e
+     - 26
+     - passed
+     - beside trials t20 and t20c; the pin stage's first CI placement (15 registers within 32.7 um)
+   * - 9e5f548
+     - 31
+     - passed
+     - beside trial t20's routed repair; placement margin of 0.50 ns
 
-The dry run at 01b88f5 failed in the floorplan check, and the thirteen from 1e44547 on passed.
+The dry run at 01b88f5 failed in the floorplan check, and the fifteen from 1e44547 on passed.
 Only the last, at 38e9d0e, passed within the 20-minute aim. An empty machine entry means that no
 other load was noted with the time.
