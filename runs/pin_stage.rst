@@ -175,4 +175,15 @@ violations with the wire length unchanged (2,472,244 um), and the run was stoppe
 would have refused a database with those violations. flow/eco.tcl now writes the repaired, legalized
 database before its detailed route (5_4_eco_placed.odb) and stops on DRT-1231 with FLW-0979, and the
 recipe routes that database again in a session of its own (flow/eco_reroute.tcl), every signal wire
-taken out. A test of that path on t20's routed database started at 03:27.
+taken out. That path was tested on t20's routed database from 03:27: the repair again changed 717 cells and
+stopped on the same pin, and the session of its own took out 49,954 wires and routed them in ten
+iterations to no violation, about 44 minutes at 12 threads (04:05 to 04:49)::
+
+   [WARNING FLW-0979] detailed route stopped on a pin without an access point, left to flow/eco_reroute.tcl
+   [INFO FLW-0978] 49954 wires taken out of the repaired database
+   violations by iteration: 26751 14946 14418 2745 374 64 6 1 1 0
+   [INFO FLW-0988] antenna round 1: 30 nets over the ratio
+
+The antenna rounds, the extraction after the repair and its check were still running when this
+record was written, so t20 has no accepted repair, no final database and no sign-off. Its drift past
+the routed database and the band of the routed repair come from the final run.

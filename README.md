@@ -52,7 +52,7 @@ Release 1.2 registers the fifteen pixel inputs beside their west pins, where the
 
 The clock that the stage adds is taken back at the end of the pipeline, where the limiter's final addition and clamp share one stage. Behaviour at the pins is that of the design before the stage in every cycle but two register bits: PENDING stays up one or two `hclk` cycles longer, and BUSY differs for single cycles (`make differential`, runs/rtl_verification.rst). The RTL of e334247 passes `signoff run --only lock,design,bench,coverage,mutants` (16 of 16 bench items, coverage, mutants) and the formal proofs. The flow places the stage registers beside their pins (flow/pin_stage.tcl), and the floorplan check holds them within 50 um there and on the routed database (`make pin-stage-check`).
 
-Trial t20 ran `make signoff` on a clean clone with the guard bands of release 1.1, and trials t20b and t20c repeated its tree, global route and routed repair with raised setup margins (runs/pin_stage.rst). On t20 the pixel inputs no longer set the margin: the worst paths are in the basis convolvers, where the window's clock gate is clocked up to 2 ns after the adders it feeds, and on `pix_out_ready` into the output stage. With the margins raised by 0.40 ns, t20b reached +0.455 ns after the tree and +0.287 ns at global route. The routed repair of t20 stopped on a pin without an access point (DRT-1231), and a second detailed route in the same session made no progress. The repair now routes its database again in a session of its own when that happens (flow/eco_reroute.tcl). The guard bands were derived again from t20's drift, the routed repair's band kept at 0.05 ns because t20's repair did not complete, and committed with a release target of 0.40 ns on top (setup margins 0.50, 0.40, 0.40 and 0.45 ns) before the final run (runs/margins.rst).
+Trial t20 ran `make signoff` on a clean clone with the guard bands of release 1.1, and trials t20b and t20c repeated its tree, global route and routed repair with raised setup margins (runs/pin_stage.rst). On t20 the pixel inputs no longer set the margin: the worst paths are in the basis convolvers, where the window's clock gate is clocked up to 2 ns after the adders it feeds, and on `pix_out_ready` into the output stage. With the margins raised by 0.40 ns, t20b reached +0.455 ns after the tree and +0.287 ns at global route. The routed repair of t20 stopped on a pin without an access point (DRT-1231), and a second detailed route in the same session made no progress. The repair now routes its database again in a session of its own when that happens (flow/eco_reroute.tcl), which on t20 routed all 49,954 nets to no violation in ten iterations; t20's antenna rounds, check and sign-off had not ended when these records were written. The guard bands were derived again from t20's drift, the routed repair's band kept at 0.05 ns because t20's repair did not complete, and committed with a release target of 0.40 ns on top (setup margins 0.50, 0.40, 0.40 and 0.45 ns) before the final run (runs/margins.rst).
 
 Release 1.2 is released if its final run, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of one commit with an empty build/ on 12 threads and the lock compared, reaches SIGNOFF PASS, meets again every target that run 14 met (target by target: a figure that moves by a few picoseconds inside its limit is not a loss and is reported as measured), and reads setup slack at ss above run 14's +0.361 ns. A flow figure that run 14 missed and 1.2 meets is a gain, and one that 1.2 still misses stays in signoff/pending with its figure and cause. Otherwise release 1.0 stays the release.
 
