@@ -242,8 +242,17 @@ On commit e334247 the check passed in 1 min 48 s::
    DIFFERENTIAL PASS: no pixel, event or other difference
 
 Of the 1,124 falls of PENDING in the nine seeds, 1,091 came one or two ``hclk`` cycles later than
-before the stage, 30 came in the same cycle and 3 came three cycles later. The three-cycle cases were
-not traced further. No frame start near a COMMIT loaded in one design and not in the other (97
+before the stage, 30 came in the same cycle and 3 came three cycles later. The three-cycle cases
+(seeds 1, 5 and 6, at 147.8, 1,360.5 and 1,691.1 us) were traced by rerunning each seed to just past
+the event with the handshake signals of both designs printed at every edge. In each of them the
+acknowledge reached ``hclk`` one edge later behind the stage, and one of the bench's lengthened
+``hclk`` periods (26.6 to 30.9 ns) lay between the two edges at which the request was dropped. The
+request's fall was therefore sampled three ``pix_clk`` edges later, and the acknowledge fell 50 ns
+later, across three ``hclk`` edges. No reset was near any of the three. PENDING still fell with the
+synchronized acknowledge, as the plan's Crossings section specifies. With ``hclk`` at a steady 20 ns
+the same sequence adds at most two cycles, a bound worked out from the RTL and the traces and not
+proved. The bench has no metastability, so it cannot say whether a third cycle can occur in silicon
+with a steady ``hclk``. No frame start near a COMMIT loaded in one design and not in the other (97
 cases), and 2 COMMITs that only one design would have taken were written as 0 to both.
 
 With the RTL of commit 7b0a496 the run failed as it must, and ``make differential-fault`` passed. Pixel
