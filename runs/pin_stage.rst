@@ -184,6 +184,24 @@ iterations to no violation, about 44 minutes at 12 threads (04:05 to 04:49)::
    violations by iteration: 26751 14946 14418 2745 374 64 6 1 1 0
    [INFO FLW-0988] antenna round 1: 30 nets over the ratio
 
+The cause was traced afterwards on t20's databases, with the installed router run on cut-down copies
+held in memory (about 15 s each) and no full detailed route. Nothing near the register changed: the
+cell is unmoved, no repair buffer stands within 10 um, and the rails and blockages are those of the
+routed database. The bus reset net keeps one met1 segment from the routed database that begins on the
+pin exactly at x = 2559.9 um, which is a gcell edge and an edge of the router's work regions in its
+first iterations (7 gcells, 48.3 um). Every access point of the pin lies left of that edge. With some
+nets routed, those iterations take a routed net's terminals from its wire ends, so the region right of
+the edge is given the pin without any of its access points, and the router stops. Kept on a copy of
+the unrepaired routed database, that one wire gave the same error at 90% of the first iteration;
+taken out, or with the gcell grid shifted off 2559.9 um, the error did not occur. A scan of the
+1,553 cut wire ends of the repaired database found no other on a pin of its own net at a region edge.
+A session that routes every net anew starts from the global-route pin locations, so it does not meet
+the segment. The same-session retry read exactly 5,413 violations above the fresh session in each of
+its first six iterations, which suggests that the failed route's markers stay in memory; that was
+inferred from the counts and not checked in the router. Routing only that net again inside the repair
+would be the smaller remedy. It was not tried on the full design, so the final run keeps the session
+of its own.
+
 The antenna rounds, the extraction after the repair and its check were still running when this
 record was written, so t20 has no accepted repair, no final database and no sign-off. Its drift past
 the routed database and the band of the routed repair come from the final run.
