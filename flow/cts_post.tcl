@@ -38,6 +38,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock gate outputs
+# The builder puts a gated tree's root buffer at the centre of its registers, however far that is
+# from the gate. On run 18 the third capture gate of the line buffer, a sdlclkp_4, drove its root
+# 432 um away: 0.36 ns at the slow corner on the clock wire estimate, and 1.03 ns as extracted
+# (0.22 pF), over the 1 ns limit. A gate whose output runs over 200 um to a load gets a clkbuf_16
+# beside it.
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$output getAvgXY] found x y
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$reach <= 200 * $dbu} continue
+    set gate_net [get_nets -of_objects [get_pins [$inst getName]/GCLK]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $gate_net \
+        -load_pins [get_pins -of_objects $gate_net -filter "direction == input"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [$net getName]_driver -net_name [$net getName]_far
+    utl::info FLW 949 [format "%s: %.0f um to its farthest load, clkbuf_16 beside the gate" \
+        [$net getName] [expr {$reach / double($dbu)}]]
+}
+
 # long clock wires
 # The tree builder sizes its wires for the library's 1.5 ns transition limit. Clock wires over
 # 700 um are buffered again, which took the worst clock pin from 1.23 to 0.52 ns at the slow corner.

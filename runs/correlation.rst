@@ -879,3 +879,63 @@ corner 0.164, 0.141, 0.218 and 0.154 fF/um on met1 to met4, and long-net values 
 0.208 and 0.159 fF/um. Against g15e's fit, met1 is 0.004 fF/um higher in both sets and the other
 layers are within 0.001 fF/um. The set-up (flow/wire_rc_fit.csv, route-8's fit: met1 0.173 fF/um)
 was not changed for run 17, and no run has used a refitted set-up.
+
+Run 18
+------
+
+Run 18 (commit 3bfcc47, runs/signoff_run18.rst) is the first final run with the pin stage and the
+raised setup margins of release 1.2. make flow-figures in the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - run 17
+     - run 18
+     - target
+   * - setup WNS, global route against extraction
+     - -0.102 against +0.335 ns (0.437 apart)
+     - +0.018 against +0.104 ns (0.086 apart, met)
+     - +0.222 against +0.428 ns (0.206 apart, met)
+     - within 0.3 ns
+   * - nets over 300 um with wire delay within 10%
+     - 436 of 1,325 (32.9%)
+     - 449 of 1,334 (33.7%)
+     - 480 of 1,515 (31.7%)
+     - 90%
+
+The global-route figure is met without a loss of routed slack this time. One class sets both sides:
+the basis convolvers' operand registers to their first adder row, at +0.222 ns on the estimate and
++0.428 ns on the routed database before the repair (route_classes.txt and grt_classes.txt of make
+flow-figures). The second class, ``pix_out_ready`` into the output stage, reads +0.235 and +0.487 ns,
+so the estimate is pessimistic by 0.21 to 0.25 ns on both, and no single path makes the gap. The
+figure's set holds 1,515 nets over 300 um against run 17's 1,334; which nets were added was not
+traced.
+
+make wire-delay-split on run 18's build, after its release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - run 17 variance (share)
+     - run 18 variance (share)
+   * - ln(a/b), whole miss
+     - 0.0526 (100%)
+     - 0.0547 (100%)
+   * - ln(a/e), estimate
+     - 0.0297 (56%)
+     - 0.0298 (54%)
+   * - ln(e/b), lumping of the extraction
+     - 0.0157 (30%)
+     - 0.0150 (27%)
+   * - twice their covariance
+     - 0.0072 (14%)
+     - 0.0100 (18%)
+
+With the lumping removed (network e), 697 of 1,515 nets (46.0%) lie within 10% of the estimate. On
+the 777 single wires of these nets the far ends hold 11.896 pF of coupling and the near ends 0.008
+pF. The wire-delay figure stays in signoff/pending at 31.7% as the timer reads it, with the same
+causes as on runs 14 to 17: the estimate sets a little over half of the spread and the extraction's
+lumping of coupling at the far end of each wire over a quarter.

@@ -65,3 +65,6 @@ t20,same,detailed route (before repair),0.128,0.000,0.100,0,0,,,pin_stage.rst,ex
 t20b,t20's 3_place.odb (fdc6ead),post-tree,0.455,0.000,0.185,,,,,pin_stage.rst,SETUP_MARGIN_CTS 0.45 at 3 threads
 t20b,same,global route,0.287,0.000,0.151,0,,,,pin_stage.rst,SETUP_MARGIN_GRT 0.40; repair on the estimate -0.419 to +0.258 in the flow SDC
 t20c,t20's routed database (fdc6ead),routed repair,,,,,,,,pin_stage.rst,SETUP_MARGIN_DRT 0.45 at 4 threads; repair reached +0.313 in the flow SDC (RSZ-0062) and its detailed route stopped on DRT-1231 at the same pin as t20
+run-18,commit 3bfcc47 (RTL e334247),signoff,0.456,0.000,0.038,0,0,409522,48,signoff_run18.rst,make signoff from a fresh clone with the lock compared; SIGNOFF FAIL (28 passed; electrical: 3 pins at 1.03 ns on u_line_buffer.u_capture_gate2.gclk at ss); routed repair converged in its own session's first route (no DRT-1231); 780 cells 1457 nets; flow figures: global route 0.206 ns apart (met) and 31.7% (missed); own clock-tree transition failed on the same net
+c18,run 18's 3_place.odb (flow/cts_post.tcl with the clock gate buffer),post-tree,0.426,0.000,0.165,,,,,signoff_run18.rst,tree step at 8 threads; FLW-0949 put a clkbuf_16 beside u_line_buffer.u_capture_gate2 (438 um to its root)
+c18,same,global route,0.233,0.000,0.133,0,,,,signoff_run18.rst,after flow/grt_repair.tcl at 8 threads: slew pins 134 to 0 (run 18: 98 to 3); the gate's far net 0.489 ns at ss on the estimate (run 18: 1.45)

@@ -12,59 +12,70 @@ Release 1.0 is the release, the design and flow of commit 003b838, with its figu
 
 Release 1.1 was not released. Its final run, run 17 (commit 51b0384), reached SIGNOFF PASS and met the global-route figure, but its rule, read figure by figure, kept release 1.0 because setup at ss fell to +0.101 ns (run 14: +0.361 ns) and hold and clock pin transition read 1 ps and 2 ps worse within their limits (runs/signoff_run17.rst, runs/release_run17.rst).
 
+Release 1.2 is not released. Its final run, run 18 (commit 3bfcc47), raised setup at ss to +0.456 ns, but ended in SIGNOFF FAIL on three pins of one clock net at 1.03 ns against the 1 ns transition limit at ss, which the own clock-tree transition check also failed (section Release 1.2).
+
 ## Targets and results
 
-| target | limit | run 14 (release 1.0) |
-|---|---|---|
-| pixel rate | 80 Mpixel/s, one pixel a clock | 1.0 pixel a clock at 12.5 ns (bench, test=workload) |
-| latency | at most 3 lines + 24 clocks | 3 lines + 18 clocks |
-| size | about 40,000 cells, ten SRAMs | 44,010 cells at synthesis, 404,686 um2 of cells |
-| outline | fixed at RTL freeze: 3238.26 x 2158.84 um | 6,990,885 um2, goal met; floorplan check passes (0 findings) |
-| setup, func, every corner | no negative slack | +0.361 ns at ss, +1.904 ns at tt, +2.427 ns at ff |
-| hold, every corner and mode | no negative slack | +0.049 ns at ff, func and shift |
-| registers on port paths | within the port skew limit of the mean clock arrival | 0.310 ns at ss against 0.5 ns (pix_clk, 0 of 177 over), 0.151 ns against 0.6 ns (hclk) |
-| clock pin transition | 150 ps at tt_025C_1v80 | 123.8 ps |
-| clock tree transition (own check) | 0.5 ns at every pin of the tree | 0 of 10,080 pins over at every corner and mode; worst 0.472 ns at ss, 0.311 ns at tt, 0.231 ns at ff; met |
-| transition, capacitance, fanout | 1.0 ns, Liberty capacitance, 20 | met at every corner and mode (0 pins over any limit); worst SRAM output 24.06 fF against 27.56 fF; fanout at most 20 |
-| static IR drop | 2% a rail | 0.71% on VDD (12.9 mV), 0.56% on VSS (10.1 mV) |
-| power | (reported) | 145.5 mW at tt with the workload's activity, 106.5 mW of it in the SRAMs, 17.8 mW in the clock network |
-| DRC, LVS | clean | DRC 0, LVS matched, 0 open nets |
-| antenna | clean | 0 nets over the ratio |
-| scan | eight chains | 686 to 687 flops on pix_clk, 432 on hclk; shift simulation passes through all 8 chains (5,235 flops) |
-| four-state reset | no unknown output after reset | passes, either reset released first (make fourstate) |
-| global-route WNS against extraction | within 0.3 ns | -0.102 ns against +0.335 ns on the routed database before its repair, 0.437 ns apart (missed) |
-| wire delay of nets over 300 um | 90% within 10% of extraction | 32.9% (436 of 1,325, missed) |
-| stage guard bands | final run within each band | held at every stage: no stage lost setup to the routed design (placement +0.194, post-tree +0.052, global route -0.102, routed +0.335 before its repair, final +0.361 ns; runs/margins.rst) |
-| hand-off views | built by make views | every view built (GDS, abstract, netlists, SPEF and Liberty at three corners, port SDC for both modes) |
+| target | limit | run 14 (release 1.0, commit 003b838) | run 18 (release 1.2, commit 3bfcc47) |
+|---|---|---|---|
+| pixel rate | 80 Mpixel/s, one pixel a clock | 1.0 pixel a clock at 12.5 ns (bench, test=workload) | 1.0 pixel a clock (bench, test=workload) |
+| latency | at most 3 lines + 24 clocks | 3 lines + 18 clocks | 3 lines + 18 clocks |
+| size | about 40,000 cells, ten SRAMs | 44,010 cells at synthesis, 404,686 um2 of cells | 44,148 cells at synthesis, 409,522 um2 of cells |
+| outline | fixed at RTL freeze: 3238.26 x 2158.84 um | 6,990,885 um2, goal met; floorplan check passes (0 findings) | 6,990,885 um2, goal met; floorplan check passes (0 findings), pin stage within 50 um (0 findings) |
+| setup, func, every corner | no negative slack | +0.361 ns at ss, +1.904 ns at tt, +2.427 ns at ff | +0.456 ns at ss, +2.168 ns at tt, +2.876 ns at ff |
+| hold, every corner and mode | no negative slack | +0.049 ns at ff, func and shift | +0.038 ns at ff, func and shift |
+| registers on port paths | within the port skew limit of the mean clock arrival | 0.310 ns at ss against 0.5 ns (pix_clk, 0 of 177 over), 0.151 ns against 0.6 ns (hclk) | 0.332 ns at ss (pix_clk, 0 of 62 over), 0.153 ns (hclk) |
+| clock pin transition | 150 ps at tt_025C_1v80 | 123.8 ps | 112.2 ps |
+| clock tree transition (own check) | 0.5 ns at every pin of the tree | 0 of 10,080 pins over at every corner and mode; worst 0.472 ns at ss, 0.311 ns at tt, 0.231 ns at ff; met | 3 of 9,032 pins over at ss (1.030 ns) and tt (0.616 ns), on one net; **missed** |
+| transition, capacitance, fanout | 1.0 ns, Liberty capacitance, 20 | met at every corner and mode (0 pins over any limit); worst SRAM output 24.06 fF against 27.56 fF; fanout at most 20 | transition **missed** at ss: 3 pins of one clock net at 1.03 ns; capacitance and fanout met, worst SRAM output 24.05 fF |
+| static IR drop | 2% a rail | 0.71% on VDD (12.9 mV), 0.56% on VSS (10.1 mV) | 0.72% on VDD (12.9 mV), 0.56% on VSS (10.0 mV) |
+| power | (reported) | 145.5 mW at tt with the workload's activity, 106.5 mW of it in the SRAMs, 17.8 mW in the clock network | 145.6 mW at tt, 106.5 mW of it in the SRAMs, 16.9 mW in the clock network |
+| DRC, LVS | clean | DRC 0, LVS matched, 0 open nets | DRC 0, LVS matched, 0 open nets |
+| antenna | clean | 0 nets over the ratio | 0 nets over the ratio |
+| scan | eight chains | 686 to 687 flops on pix_clk, 432 on hclk; shift simulation passes through all 8 chains (5,235 flops) | 683 to 682 flops on pix_clk, 432 on hclk; shift simulation passes (5,211 flops) |
+| four-state reset | no unknown output after reset | passes, either reset released first (make fourstate) | passes, either reset released first |
+| global-route WNS against extraction | within 0.3 ns | -0.102 ns against +0.335 ns on the routed database before its repair, 0.437 ns apart (missed) | +0.222 ns against +0.428 ns, 0.206 ns apart (met) |
+| wire delay of nets over 300 um | 90% within 10% of extraction | 32.9% (436 of 1,325, missed) | 31.7% (480 of 1,515, missed) |
+| stage guard bands | final run within each band | held at every stage: no stage lost setup to the routed design (placement +0.194, post-tree +0.052, global route -0.102, routed +0.335 before its repair, final +0.361 ns; runs/margins.rst) | held at every stage (placement +0.516, post-tree +0.426, global route +0.222, routed +0.428 before its repair, final +0.456 ns) |
+| hand-off views | built by make views | every view built (GDS, abstract, netlists, SPEF and Liberty at three corners, port SDC for both modes) | every view built |
 
-The SRAM views are typical only, so every timing figure that rests on them is an estimate. The flow figures come from the stage script of commit c51d62d, which reads the parasitics before the SDC as sign-off does (runs/correlation.rst).
+Run 18's figures are from runs/signoff_run18.rst and run 14's from runs/signoff_run14.rst. The SRAM views are typical only, so every timing figure that rests on them is an estimate. The flow figures come from the stage script, which reads the parasitics before the SDC as sign-off does (runs/correlation.rst).
 
 ## Release 1.2
 
-Release 1.2 registers the fifteen pixel inputs beside their west pins, where the block's worst setup path at ss began on runs 14 and 17 (plan, section Pixel input crossing). The RTL moved after freeze for this at commits 7b0a496 and e334247 and is frozen again at e334247. Its final run has not been made, so it is not released and release 1.0 stays the release.
+Release 1.2 registers the fifteen pixel inputs beside their west pins, where the block's worst setup path at ss began on runs 14 and 17 (plan, section Pixel input crossing). The RTL moved after freeze for this at commits 7b0a496 and e334247 and is frozen again at e334247.
 
-| figure | before the stage: run 14 (commit 003b838) | release 1.2 so far: trial t20 |
+![routed layout of run 18](runs/layout_run18.png)
+
+Run 18's routed layout, the final run of release 1.2.
+
+| figure | before the stage: run 14 (commit 003b838) | after the stage: run 18 (commit 3bfcc47) |
 |---|---|---|
-| worst setup path at ss | `pix_in_frame_start` to `write_slot[2]`, +0.361 ns at sign-off | a basis convolver's operand register to its first adder row, +0.128 ns on the routed database before its repair |
-| pixel input crossing at ss | +0.361 ns at sign-off | pin stage to the frame decode +1.103 ns, to the line-buffer read enables +0.753 ns, on the same database |
-| latency | 3 L + 18 | 3 L + 18 (bench: latency excess 18 cycles, as before) |
-| cells at synthesis | 44,020 (commit c4bd81a) | 44,151 (commit 7b0a496; e334247 adds six flops) |
+| worst setup path at ss | `pix_in_frame_start` to `write_slot[2]`, +0.361 ns | `pix_out_ready` to `write_pointer[5]`, +0.456 ns |
+| pixel input crossing at ss | +0.361 ns | pin stage to the frame decode +1.012 ns |
+| latency | 3 L + 18 | 3 L + 18 (bench: latency excess 18 cycles) |
+| cells at synthesis | 44,010 | 44,148 |
 
-The clock that the stage adds is taken back at the end of the pipeline, where the limiter's final addition and clamp share one stage. Behaviour at the pins is that of the design before the stage in every cycle but two register bits: PENDING stays up one or two `hclk` cycles longer, and BUSY differs for single cycles (`make differential`, runs/rtl_verification.rst). The RTL of e334247 passes `signoff run --only lock,design,bench,coverage,mutants` (16 of 16 bench items, coverage, mutants) and the formal proofs. The flow places the stage registers beside their pins (flow/pin_stage.tcl), and the floorplan check holds them within 50 um there and on the routed database (`make pin-stage-check`).
+The clock that the stage adds is taken back at the end of the pipeline, where the limiter's final addition and clamp share one stage. Behaviour at the pins is that of the design before the stage in every cycle but two register bits: PENDING stays up to three `hclk` cycles longer, and BUSY differs for single cycles (`make differential`, runs/rtl_verification.rst). The flow places the stage registers beside their pins (flow/pin_stage.tcl), and the floorplan check holds them within 50 um there and on the routed database (`make pin-stage-check`).
 
-Trial t20 ran `make signoff` on a clean clone with the guard bands of release 1.1, and trials t20b and t20c repeated its tree, global route and routed repair with raised setup margins (runs/pin_stage.rst). On t20 the pixel inputs no longer set the margin: the worst paths are in the basis convolvers, where the window's clock gate is clocked up to 2 ns after the adders it feeds, and on `pix_out_ready` into the output stage. With the margins raised by 0.40 ns, t20b reached +0.455 ns after the tree and +0.287 ns at global route. The routed repair of t20 stopped on a pin without an access point (DRT-1231), and a second detailed route in the same session made no progress. The repair now routes its database again in a session of its own when that happens (flow/eco_reroute.tcl), which on t20 routed all 49,954 nets to no violation in ten iterations; t20's antenna rounds, check and sign-off had not ended when these records were written. The guard bands were derived again from t20's drift, the routed repair's band kept at 0.05 ns because t20's repair did not complete, and committed with a release target of 0.40 ns on top (setup margins 0.50, 0.40, 0.40 and 0.45 ns) before the final run (runs/margins.rst).
+Run 18 is `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 3bfcc47 with an empty build/ on 12 threads, with the lock compared and nothing changed in the clone while it ran (3 h 59 min, runs/signoff_run18.rst). It ended in **SIGNOFF FAIL**: 28 checks passed and electrical failed on three pins of the net from the line buffer's third capture gate to the root of its tree, at 1.03 ns against the 1 ns limit at ss. The tree builder put that root 432 um from the gate, a sdlclkp_4, and every transition repair of the flow either judged the net on an estimate (0.36 ns after the tree) or leaves clock nets alone. The own clock-tree transition check failed on the same net (1.030 ns at ss, 0.616 ns at tt, against 0.5 ns). The release run on the same database also ended in SIGNOFF FAIL (runs/release_run18.rst).
+
+By the release rule below, 1.2 is not released: the run did not reach SIGNOFF PASS, and it misses two targets that run 14 met (transition at ss and the clock-tree transition check), though its setup slack at ss, +0.456 ns, is above run 14's +0.361 ns. Every other target is met again, as the table above gives, with hold at +0.038 against +0.049 ns and port skew at 0.332 against 0.310 ns within their limits. The global-route figure is met for the first time in a final run (0.206 ns apart), and the wire-delay figure stays missed at 31.7%.
+
+The guard bands derived from trial t20 and the margins on top of them (placement 0.50, post-tree 0.40, global route 0.40 and routed repair 0.45 ns) were committed in 9e5f548 before run 18 and held: no stage lost more setup to the routed design than its band (runs/margins.rst). After run 18, flow/cts_post.tcl gives each clock gate whose output runs over 200 um a clkbuf_16 beside it, which trial c18 ran on run 18's placement (runs/signoff_run18.rst). That change needs a final run of its own.
 
 Release 1.2 is released if its final run, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of one commit with an empty build/ on 12 threads and the lock compared, reaches SIGNOFF PASS, meets again every target that run 14 met (target by target: a figure that moves by a few picoseconds inside its limit is not a loss and is reported as measured), and reads setup slack at ss above run 14's +0.361 ns. A flow figure that run 14 missed and 1.2 meets is a gain, and one that 1.2 still misses stays in signoff/pending with its figure and cause. Otherwise release 1.0 stays the release.
 
 ## What is open
 
-signoff/pending lists three open items: release 1.1, release 1.2 (both above) and the flow figures. Both flow figures missed on run 14. Run 17 met the global-route figure (0.086 ns apart), partly through its loss of setup on the pixel input path, and read 33.7% for the wire delay, which no set of layer values moves past 35.8% (runs/correlation.rst). On trial t20 global route read 0.172 ns from the routed database before its repair (runs/pin_stage.rst).
+signoff/pending lists four open items: release 1.1, release 1.2 (both above), the clock-tree transition on run 18 and the flow figures. Both flow figures missed on run 14. Run 17 and run 18 met the global-route figure (0.086 and 0.206 ns apart), and the wire delay read 33.7% and 31.7%, which no set of layer values moves past 35.8% (runs/correlation.rst).
 
 Known limitations:
 
 - Long nets stay mostly on met1 and met2, and some go round the middle macro row at up to three times their straight length (runs/long_wires.rst).
 - Inside `pix_clk` the registers spread over about 4.8 ns of clock latency at ss, which hold buffers absorb. On run 14 the read clocks of bank 0 slices 1 and 2 lead their capture registers by 0.81 and 0.62 ns, which the read data gains in setup and loses in hold. The scan chains carry a few long wires to their ends (runs/clock_tree.rst).
-- The basis convolvers' operand registers are clocked up to 2 ns after the adders they feed, because the transition repair adds levels to the window gate's tree alone, and `pix_out_ready` has 3.4 ns from the east pins to the output stage's pointers. Both set the setup margin of release 1.2's trials and are met by repair to raised margins, not at their cause (plan, section Pixel input crossing).
+- The basis convolvers' operand registers are clocked up to 2 ns after the adders they feed, because the transition repair adds levels to the window gate's tree alone, and `pix_out_ready` has 3.4 ns from the east pins to the output stage's pointers. On run 18 they read +0.456 and +0.572 ns at ss, met by repair to raised margins, not at their cause (plan, section Pixel input crossing).
+- The routed repair's detailed route can stop on a pin without an access point (DRT-1231). On trial t20 a met1 segment of the pin's own net, kept from the routed database, began on the pin at an edge of the router's first-iteration regions. The repair then routes its database again from scratch in a session of its own, which costs about 45 minutes. Run 18 did not meet it (runs/pin_stage.rst).
 - Two lost-reset mutants survive (active_enable and row_fraction_q), whose proofs were not decided in 30 minutes (runs/rtl_verification.rst).
 - The hand-off timing models leave out the inputs' driving cell, so the chip's drivers set the inputs' hold margin (integration manual, section Timing models).
 - Detailed route repeats byte for byte at the pinned 12 threads, but databases written in other folders differ from resizing on, so routed figures are those of their run (runs/flow_checks.rst).
@@ -119,4 +130,4 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 
 ## Run records
 
-runs/runs.csv is the table of every run and trial. Release 1.0's records are runs/signoff_run14.rst and runs/release_run14.rst, and release 1.1's are runs/signoff_run15.rst, runs/signoff_run16.rst, runs/signoff_run17.rst and runs/release_run17.rst. Release 1.1's trials are in runs/long_wires.rst, runs/clock_tree.rst and runs/correlation.rst, the guard bands in runs/margins.rst and the CI dry runs in runs/ci.rst.
+runs/runs.csv is the table of every run and trial. Release 1.0's records are runs/signoff_run14.rst and runs/release_run14.rst, release 1.2's final run is in runs/signoff_run18.rst and runs/release_run18.rst, and release 1.1's are runs/signoff_run15.rst, runs/signoff_run16.rst, runs/signoff_run17.rst and runs/release_run17.rst. Release 1.1's trials are in runs/long_wires.rst, runs/clock_tree.rst and runs/correlation.rst, the guard bands in runs/margins.rst and the CI dry runs in runs/ci.rst.
