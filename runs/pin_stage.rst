@@ -206,6 +206,6 @@ The antenna rounds, the extraction after the repair and its check were still run
 session stopped, so t20 has no accepted repair, no final database and no sign-off, and the session of
 its own was not followed to its end. Run 18, the final run, did not meet DRT-1231: its routed repair
 (780 cells, 1,457 nets) routed to no violation in its first detailed route, and its band held
-(runs/signoff_run18.rst, runs/margins.rst). On run 18's routed database all fifteen stage registers
+(runs/signoff_run18.rst, runs/margins.rst). On run 18 all fifteen stage registers
 lay within the 50 um bound, worst 32.7 um (u_frame_control.pin_data[5]_reg), on the placed and on
 the routed database (floorplan check and make pin-stage-check, 0 findings).
