@@ -82,7 +82,11 @@ them has a row in runs/runs.csv.
      - 27
      - passed
      - at nice 19 beside the final run of release 1.2 (run 18) at 12 threads; the lock is not applicable in a clone without the locked limits beside it
+   * - 2165ca4
+     - 24
+     - passed
+     - at nice 19 beside trial c18 at 12 threads
 
-The dry run at 01b88f5 failed in the floorplan check, and the sixteen from 1e44547 on passed.
+The dry run at 01b88f5 failed in the floorplan check, and the seventeen from 1e44547 on passed.
 Only the one at 38e9d0e passed within the 20-minute aim. An empty machine entry means that no
 other load was noted with the time.
