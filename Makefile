@@ -13,7 +13,7 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) BASIS_COUNT=$(BASIS_COUNT)
 
-.PHONY: all tech synth basis-counts floorplan place place-reports picture picture-routed cts clock-report route eco final eco-check signoff clock-slew clock-slew-fault \
+.PHONY: all tech synth basis-counts floorplan place place-reports picture picture-routed cts clock-report route eco final gds-merge-check eco-check signoff clock-slew clock-slew-fault \
 	flow-figures flow-check floorplan-check floorplan-check-fault pin-stage-check ci-flow ci clean-flow
 
 all: place
@@ -119,6 +119,20 @@ final: tech
 	$(route_stages)
 	$(MAKE) --no-print-directory eco || echo "eco: repair on the routed database failed or was refused"
 	$(ORFS) finish
+	$(MAKE) --no-print-directory gds-merge-check
+
+# The layout merge streams the final DEF with the LEFs that klayout.lyt names relative to the
+# results folder. ORFS keeps that file while its template is unchanged, so in a build folder copied
+# to a deeper path (trial c18) the cell library's LEF was not found, klayout made empty stand-ins for
+# every cell and placed the cells' layouts wrongly, and sign-off's drc and lvs failed on the GDS.
+# The merge is refused when its log shows a cell without its LEF.
+GDS_MERGE_LOG ?= $(FLOW_WORK)/logs/sky130hd/lens_deconv/base/6_1_merge.log
+gds-merge-check:
+	test -s $(GDS_MERGE_LOG) || { echo "gds-merge-check: no merge log $(GDS_MERGE_LOG)"; exit 1; }
+	grep -q "^KLayout" $(GDS_MERGE_LOG) || { echo "gds-merge-check: the merge log does not show klayout"; exit 1; }
+	if grep -m 3 "Macro not found in LEF" $(GDS_MERGE_LOG); then \
+		echo "gds-merge-check: $$(grep -c 'Macro not found in LEF' $(GDS_MERGE_LOG)) cells merged without their LEF"; exit 1; fi
+	echo "gds-merge-check: every cell of the merged layout has its LEF"
 
 eco-check:
 	test -f $(ECO_DONE) || { echo "eco: no accepted repair on the routed database"; exit 1; }

@@ -57,8 +57,8 @@ export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 # setup margin of each stage's repair: its guard band plus the release target of 0.40 ns at sign-off,
 # both derived in the margin record
-export SETUP_MARGIN_PLACE = 0.50
-export SETUP_MARGIN_CTS = 0.40
+export SETUP_MARGIN_PLACE = 0.55
+export SETUP_MARGIN_CTS = 0.50
 export SETUP_MARGIN_GRT = 0.40
 export SETUP_MARGIN_DRT = 0.45
 
@@ -69,6 +69,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 	-sink_clustering_size 10 -sink_clustering_max_diameter 40 -distance_between_buffers 600 \
 	-buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 export SKIP_CTS_REPAIR_TIMING = 1
+# the specification's transition limit for every pin of a clock tree (ns), held by the repair check
+# on the routed database (flow/eco_check.tcl)
+export CLOCK_TRANSITION_LIMIT = 0.5
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 

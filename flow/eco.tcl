@@ -21,7 +21,7 @@ utl::info FLW 980 "before repair: $before_classes"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set clean [expr {[dict get $before_classes setup_wns] >= 0 && [dict get $before_classes hold_wns] >= 0}]
-foreach class {slew capacitance macro_capacitance fanout antenna open_nets drc} {
+foreach class {slew capacitance macro_capacitance fanout antenna open_nets drc clock_slew} {
     if {[dict get $before_classes $class] > 0} { set clean 0 }
 }
 if {$clean} {

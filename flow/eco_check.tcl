@@ -2,7 +2,9 @@
 # Each class of the repaired database on its own extraction is set beside the database it started
 # from. The repair is taken only when no class is worse: no open net and no router violation, no
 # more antenna, slew, capacitance, SRAM output capacitance or fanout violations, and setup and hold
-# no worse than 10 ps.
+# no worse than 10 ps. The clock class must be zero whatever the database before held: no pin of the
+# clock network over the specification's clock transition limit at the slow corner, since no later
+# stage repairs a clock net. A database that misses it is refused, and the pins are named.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -17,18 +19,31 @@ set after [eco_classes [ord::get_db_block] 5_4_eco_after [drc_count $::env(REPOR
 
 set worse {}
 dict for {class value} $after {
-    set old [dict get $before $class]
+    # a record written before the clock class existed (run 18's) has no value for it
+    if {$class eq "clock_slew" && ![dict exists $before $class]} {
+        set old -
+    } else {
+        set old [dict get $before $class]
+    }
     puts [format "eco %-12s %12s %12s" $class $old $value]
     if {$class in {setup_wns hold_wns}} {
         if {$value < 0 && $value < $old - 0.010} { lappend worse $class }
-    } elseif {$class in {open_nets drc}} {
+    } elseif {$class in {open_nets drc clock_slew}} {
         if {$value > 0} { lappend worse $class }
     } elseif {$class ne "setup_tns" && $value > $old} {
         lappend worse $class
     }
 }
+set clock_pins {}
+if {[dict get $after clock_slew] > 0} {
+    foreach item [clock_pins_over [ord::get_db_block] $::env(CLOCK_TRANSITION_LIMIT)] {
+        lassign $item name slew
+        lappend clock_pins [format "%s %.3f ns" $name $slew]
+    }
+    set clock_pins "; clock pins over $::env(CLOCK_TRANSITION_LIMIT) ns: [join $clock_pins {, }]"
+}
 if {[llength $worse] > 0} {
-    utl::error FLW 986 "the repaired database is worse in: $worse"
+    utl::error FLW 986 "the repaired database is worse in: $worse$clock_pins"
 }
 file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
 utl::info FLW 987 "repaired database taken"

@@ -1,6 +1,8 @@
 # violation classes of a routed database, on its extracted parasitics
 # Written to a file as name-value pairs, so that the repair can be judged against the database it
 # started from.
+source $::env(PROJECT_DIR)/scripts/clock_pins.tcl
+
 proc eco_classes {block spef_stem drc_count} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(RESULTS_DIR)/${spef_stem}_$corner.spef
@@ -19,6 +21,10 @@ proc eco_classes {block spef_stem drc_count} {
     # as sign-off counts them: an antenna diode counts as capacitance and not as fanout
     dict set classes fanout [fanout_violations $block 20]
     dict set classes antenna [check_antennas]
+    # clock network pins over the specification's clock transition limit, on the same extraction:
+    # on run 18 the repair took a database whose three pins on one clock gate's net read 1.03 ns,
+    # counted only among the slew class's 3 (runs/signoff_run18.rst)
+    dict set classes clock_slew [llength [clock_pins_over $block $::env(CLOCK_TRANSITION_LIMIT)]]
     set open [open_pins $block]
     dict set classes open_nets [llength [lsort -unique [lmap pin $open {lindex $pin 0}]]]
     dict set classes drc $drc_count

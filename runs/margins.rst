@@ -521,3 +521,79 @@ pessimistic by 0.060 ns and its band held. Every band held, and the release targ
 sign-off was met (+0.456 ns). The tree reached its margin (+0.426 against 0.40 ns). Global route
 stopped at +0.222 ns against its margin of 0.40 ns, because its repair works on a fifth of the
 violating endpoints (TNS_END_PERCENT 20), and the routed design read 0.206 ns higher.
+
+Trial c18, before run 19
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial c18 ran the flow with the clock gate driver (flow/cts_post.tcl, FLW-0949) from run 18's
+placement, with run 18's margins. Its figures are those of make flow-figures run on c18's folder
+after its end (func at ss_100C_1v60 alone; the routed design before its repair on the repair's own
+extraction, the final database on the extraction of c18's sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - loss to the routed design (ns)
+     - band of 9e5f548 (ns)
+     - held
+     - band derived (ns)
+   * - placement
+     - +0.516
+     - 0.147
+     - 0.10
+     - no
+     - 0.15
+   * - post-tree
+     - +0.426
+     - 0.057
+     - 0.00
+     - no
+     - 0.10
+   * - global route
+     - +0.233
+     - -0.136
+     - 0.00
+     - yes
+     - 0.00
+   * - detailed route
+     - +0.369
+     -
+     - 0.05
+     - yes
+     - 0.05
+   * - after the repair
+     - +0.471
+     -
+     -
+     -
+     -
+
+c18's routed design before its repair read +0.369 ns, 0.059 ns under run 18's +0.428, on a basis
+convolver path (operand[1287] to the first adder row of compress[7]); after the tree the worst path
+of that class read +0.602 ns. The placement and post-tree stages therefore lost more than their bands, and by the rule
+above (the largest loss seen, rounded up to 0.05 ns) their bands are derived again from c18: 0.15 and
+0.10 ns. Global route gained, so its band stays at zero. The routed repair read +0.396 ns in the
+flow SDC and c18's sign-off extraction +0.471 ns, so its band of 0.05 ns held. With the release
+target of 0.40 ns on top, the margins committed for run 19 in flow/config.mk, not to be changed
+after it starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - band (ns)
+     - margin (ns)
+   * - placement
+     - 0.15
+     - 0.55
+   * - post-tree
+     - 0.10
+     - 0.50
+   * - global route
+     - 0.00
+     - 0.40
+   * - detailed route
+     - 0.05
+     - 0.45

@@ -110,36 +110,17 @@ foreach pin [lsort -unique $pins] {
 puts [format "clock pins %d, %d over %.3f ns, worst transition %.3f ns at %s" [llength [lsort -unique $pins]] $over $limit $worst_slew $worst_slew_pin]
 
 # transition at every pin of the trees, from the ports through buffers and clock gates
-set block [ord::get_db_block]
-set queue {}
-set seen [dict create]
-foreach clock {pix_clk hclk} {
-    lappend queue [[$block findBTerm $clock] getNet]
-}
+source [file join [file dirname [info script]] clock_pins.tcl]
 set tree_pins 0
 set tree_over 0
 set worst_tree 0.0
 set worst_tree_pin ""
-while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        set slew [get_property [get_pins $name] slew_max]
-        incr tree_pins
-        if {$slew > 0.5} { incr tree_over }
-        if {$slew > $worst_tree} { set worst_tree $slew; set worst_tree_pin $name }
-        if {![$iterm isInputSignal]} continue
-        set cell [[$inst getMaster] getName]
-        if {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate4sd\d)_\d+$} $cell] ||
-            ([regexp {__sdlclkp_\d+$} $cell] && [[$iterm getMTerm] getName] eq "CLK")} {
-            set output [$inst getFirstOutput]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-        }
-    }
+foreach entry [clock_network_pins [ord::get_db_block]] {
+    set name [lindex $entry 1]
+    set slew [clock_pin_slew $entry]
+    incr tree_pins
+    if {$slew > 0.5} { incr tree_over }
+    if {$slew > $worst_tree} { set worst_tree $slew; set worst_tree_pin $name }
 }
 puts [format "clock tree pins %d, %d over 0.5 ns, worst transition %.3f ns at %s" $tree_pins $tree_over $worst_tree $worst_tree_pin]
 

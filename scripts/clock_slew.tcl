@@ -20,50 +20,16 @@ if {[info exists ::env(SLEW_SPEF)]} {
 set limit $::env(SLEW_LIMIT)
 
 # clock network from the ports through buffers, inverters and clock gates
-set block [ord::get_db_block]
-set pins {}
-set queue {}
-set seen [dict create]
-foreach clock [all_clocks] {
-    foreach port [get_property $clock sources] {
-        set bterm [$block findBTerm [get_full_name $port]]
-        lappend queue [$bterm getNet]
-        lappend pins [list port [get_full_name $port]]
-    }
-}
-while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        lappend pins [list pin $name]
-        if {![$iterm isInputSignal]} continue
-        set cell [$master getName]
-        if {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate4sd\d)_\d+$} $cell]} {
-            set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-        } elseif {[regexp {__sdlclkp_\d+$} $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
-            set output [$inst findITerm GCLK]
-        } else {
-            continue
-        }
-        if {[$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-        }
-    }
-}
+source [file join [file dirname [info script]] clock_pins.tcl]
+set pins [clock_network_pins [ord::get_db_block]]
 
 set over 0
 set worst 0.0
 set worst_pin ""
 set report [open $::env(SLEW_REPORT) w]
-foreach entry [lsort -unique $pins] {
-    lassign $entry kind name
-    set object [expr {$kind eq "port" ? [get_ports $name] : [get_pins $name]}]
-    set slew [get_property $object slew_max]
+foreach entry $pins {
+    set name [lindex $entry 1]
+    set slew [clock_pin_slew $entry]
     if {$slew > $worst} {
         set worst $slew
         set worst_pin $name
@@ -73,7 +39,7 @@ foreach entry [lsort -unique $pins] {
         puts $report [format "%-70s %.3f ns over %.3f" $name $slew $limit]
     }
 }
-set count [llength [lsort -unique $pins]]
+set count [llength $pins]
 set summary [format "%d clock pins, worst %.3f ns at %s, %d over %.3f ns" $count $worst $worst_pin $over $limit]
 puts $report $summary
 close $report
