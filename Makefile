@@ -197,6 +197,22 @@ flow-figures:
 		detailed-route=$(FIGURES)/route.txt after-repair=$(FIGURES)/final.txt > $(FIGURES)/figures.rst || status=1; \
 	cat $(FIGURES)/figures.rst; exit $${status:-0}
 
+# transition at every clock pin by stage, func at ss_100C_1v60 alone, on the estimates and
+# extractions of make flow-figures: after the tree and at global route on the set-up's wire RC, the
+# routed database before its repair on the repair's first extraction, the final one on sign-off's
+.PHONY: clock-by-stage
+clock-by-stage:
+	mkdir -p $(FIGURES)
+	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_PROPAGATED=1 STAGE_OUT=$(FIGURES)/cts_clock.txt \
+		STAGE_CLOCK_PINS=$(FIGURES)/cts_clock_pins.txt $(STAGE_TIMING) > $(FIGURES)/cts_clock.log
+	STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_PROPAGATED=1 STAGE_GRT=1 STAGE_OUT=$(FIGURES)/grt_clock.txt \
+		STAGE_CLOCK_PINS=$(FIGURES)/grt_clock_pins.txt $(STAGE_TIMING) > $(FIGURES)/grt_clock.log
+	STAGE_ODB=$(RESULTS)/5_3_fillcell.odb STAGE_PROPAGATED=1 STAGE_SPEF=$(RESULTS)/5_4_eco_before_slow.spef \
+		STAGE_OUT=$(FIGURES)/route_clock.txt STAGE_CLOCK_PINS=$(FIGURES)/route_clock_pins.txt $(STAGE_TIMING) > $(FIGURES)/route_clock.log
+	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_PROPAGATED=1 STAGE_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+		STAGE_OUT=$(FIGURES)/final_clock.txt STAGE_CLOCK_PINS=$(FIGURES)/final_clock_pins.txt $(STAGE_TIMING) > $(FIGURES)/final_clock.log
+	for stage in cts grt route final; do echo "$$stage: $$(head -n 1 $(FIGURES)/$${stage}_clock_pins.txt)"; done
+
 # repeater spacing and upper-layer length from the set-up's wire RC (the plan's table)
 .PHONY: wire-spacing
 wire-spacing:

@@ -1,5 +1,5 @@
 # Usage: STAGE_ODB=4_cts.odb STAGE_OUT=figures.txt [STAGE_SPEF=ss.spef | STAGE_GRT=1] [STAGE_PROPAGATED=1]
-#        [STAGE_NET_DELAYS=net_delays.txt] [STAGE_CLASSES=classes.txt] TECH_CONFIG=build/tech/sky130hd/config.mk openroad -exit scripts/stage_timing.tcl
+#        [STAGE_NET_DELAYS=net_delays.txt] [STAGE_CLASSES=classes.txt] [STAGE_CLOCK_PINS=clock_pins.txt] TECH_CONFIG=build/tech/sky130hd/config.mk openroad -exit scripts/stage_timing.tcl
 # Setup and hold at ss_100C_1v60 in the func mode of the sign-off SDC, from a stage's database with
 # the set-up's wire RC (placement estimate, or global-route estimate with STAGE_GRT) or with extracted
 # parasitics when STAGE_SPEF is given. One corner is loaded, as sign-off does.
@@ -44,4 +44,16 @@ if {[info exists ::env(STAGE_CLASSES)]} {
 if {[info exists ::env(STAGE_NET_DELAYS)]} {
     source [file dirname [info script]]/net_delays.tcl
     write_net_delays $::env(STAGE_NET_DELAYS)
+}
+# transition at every pin of the clock network (scripts/clock_pins.tcl), the slowest first
+if {[info exists ::env(STAGE_CLOCK_PINS)]} {
+    source [file dirname [info script]]/clock_pins.tcl
+    set entries [clock_network_pins [ord::get_db_block]]
+    if {[llength $entries] < 100} { error "only [llength $entries] clock pins found" }
+    set rows [lmap entry $entries {list [lindex $entry 1] [clock_pin_slew $entry]}]
+    set channel [open $::env(STAGE_CLOCK_PINS) w]
+    foreach row [lsort -real -decreasing -index 1 $rows] {
+        puts $channel [format "%.3f %s" [lindex $row 1] [lindex $row 0]]
+    }
+    close $channel
 }
