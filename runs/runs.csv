@@ -70,3 +70,4 @@ c18,run 18's 3_place.odb (flow/cts_post.tcl with the clock gate buffer),post-tre
 c18,same,global route,0.233,0.000,0.133,0,,,,signoff_run18.rst,after flow/grt_repair.tcl at 8 threads: slew pins 134 to 0 (run 18: 98 to 3); the gate's far net 0.489 ns at ss on the estimate (run 18: 1.45)
 c18,same,routed repair,0.396,0.000,0.048,,0,,,signoff_run18.rst,detailed route 44 min and routed repair 53 min at 12 threads; repair check: setup 0.369 to 0.396 and hold -0.020 to 0.048 in the flow SDC; slew 16 to 0 (run 18: 42 to 3); antenna 77 to 0; taken
 c18,same,signoff (trial),,,,,,,,signoff_run18.rst,signoff run on c18's final database (lock not applicable outside the checkout beside the limits): electrical passed 19 of 19 and slack and clocks passed; drc and lvs failed, lvs on a GDS that did not match the database in the trial's copied build folder (not traced), and record failed as a trial has no record
+c18,same,signoff lvs and drc (trace),,,,,0,,,signoff_run19.rst,"trace of c18's failures: the copied klayout.lyt named the cell LEF nine folders up, which from c18's deeper results folder is /var/opt (149 cells merged without LEF in 6_1_merge.log, none in run 18's); klayout.lyt and the GDS made again in place (0 cells without LEF), then signoff run --only lvs,drc: lvs 11 of 11 and drc 3 of 3 passed"
