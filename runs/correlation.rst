@@ -939,3 +939,35 @@ the 777 single wires of these nets the far ends hold 11.896 pF of coupling and t
 pF. The wire-delay figure stays in signoff/pending at 31.7% as the timer reads it, with the same
 causes as on runs 14 to 17: the estimate sets a little over half of the spread and the extraction's
 lumping of coupling at the far end of each wire over a quarter.
+
+Run 19
+------
+
+Run 19 (commit 57ea0be, runs/signoff_run19.rst), the final run of release 1.2 with the clock gate
+driver and the margins derived from trial c18. make flow-figures in the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - run 18
+     - run 19
+     - target
+   * - setup WNS, global route against extraction
+     - -0.102 against +0.335 ns (0.437 apart)
+     - +0.222 against +0.428 ns (0.206 apart, met)
+     - +0.233 against +0.466 ns (0.233 apart, met)
+     - within 0.3 ns
+   * - nets over 300 um with wire delay within 10%
+     - 436 of 1,325 (32.9%)
+     - 480 of 1,515 (31.7%)
+     - 512 of 1,516 (33.8%)
+     - 90%
+
+On the global-route estimate the basis convolvers' operand registers to their first adder row set
+the worst slack (+0.233 ns), with ``pix_out_ready`` into the output stage 7 to 16 ps behind
+(+0.240 and +0.249 ns). On the routed database before the repair ``pix_out_ready`` to the write
+pointer is worst (+0.466 ns) and the basis class reads +0.546 ns (grt_classes.txt and
+route_classes.txt of make flow-figures). Both classes gain 0.22 to 0.31 ns from the estimate to the
+extraction. make wire-delay-split was not run on run 19.

@@ -597,3 +597,50 @@ after it starts:
    * - detailed route
      - 0.05
      - 0.45
+
+Run 19
+~~~~~~
+
+Run 19, the final run of release 1.2 with the clock gate driver (runs/signoff_run19.rst), ran with
+the margins above unchanged. Its figures from make flow-figures, func at ss_100C_1v60 alone, with
+the loss from each stage to the routed design before its repair (+0.466 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - loss to the routed design (ns)
+     - band (ns)
+     - held
+   * - placement
+     - +0.563
+     - 0.097
+     - 0.15
+     - yes
+   * - post-tree
+     - +0.380
+     - -0.086
+     - 0.10
+     - yes
+   * - global route
+     - +0.233
+     - -0.233
+     - 0.00
+     - yes
+   * - detailed route
+     - +0.466
+     -
+     - 0.05
+     - yes
+   * - after the repair (sign-off)
+     - +0.470
+     -
+     -
+     -
+
+The routed repair read +0.383 ns in the flow SDC and sign-off +0.470 ns, so the repair was
+pessimistic by 0.087 ns and its band held. Every band held, and the release target of 0.40 ns at
+sign-off was met (+0.470 ns). Placement reached its margin (+0.563 against 0.55 ns). The tree's
+repair stopped at +0.30 ns in the flow SDC (+0.380 ns in the stage script) against its margin of
+0.50 ns, and global route at +0.233 ns against 0.40 ns, as on run 18.

@@ -71,3 +71,5 @@ c18,same,global route,0.233,0.000,0.133,0,,,,signoff_run18.rst,after flow/grt_re
 c18,same,routed repair,0.396,0.000,0.048,,0,,,signoff_run18.rst,detailed route 44 min and routed repair 53 min at 12 threads; repair check: setup 0.369 to 0.396 and hold -0.020 to 0.048 in the flow SDC; slew 16 to 0 (run 18: 42 to 3); antenna 77 to 0; taken
 c18,same,signoff (trial),,,,,,,,signoff_run18.rst,signoff run on c18's final database (lock not applicable outside the checkout beside the limits): electrical passed 19 of 19 and slack and clocks passed; drc and lvs failed, lvs on a GDS that did not match the database in the trial's copied build folder (not traced), and record failed as a trial has no record
 c18,same,signoff lvs and drc (trace),,,,,0,,,signoff_run19.rst,"trace of c18's failures: the copied klayout.lyt named the cell LEF nine folders up, which from c18's deeper results folder is /var/opt (149 cells merged without LEF in 6_1_merge.log, none in run 18's); klayout.lyt and the GDS made again in place (0 cells without LEF), then signoff run --only lvs,drc: lvs 11 of 11 and drc 3 of 3 passed"
+run-19,commit 57ea0be (RTL e334247),signoff,0.470,0.000,0.047,0,0,409720,48,signoff_run19.rst,make signoff from a fresh clone with the lock compared; SIGNOFF PASS (29 passed); one clock gate buffered (u_line_buffer.u_capture_gate2; 438 um); its far net 0.350 ns at ss at sign-off (run 18: 1.030); routed repair 816 cells 1479 nets in one route (no DRT-1231); clock class 0 before and after; flow figures: global route 0.233 ns apart (met) and 33.8% (missed); own clock-tree transition passed (worst 0.455 ns at ss); margins 0.55 0.50 0.40 0.45
+release-19,commit 57ea0be (RTL e334247),signoff --release,0.470,0.000,0.047,0,0,409720,48,release_run19.rst,signoff run --release on run 19's database in its clone; SIGNOFF PASS (30 passed; lock and record passed); 19:02 to 19:44

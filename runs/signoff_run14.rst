@@ -110,7 +110,8 @@ Sign-off
   exceptions, sdc, mutants and rtl. Cell area 404,686 um2.
 - lock was not compared: the clone lay where the locked limits could not be found. The release run
   on this database compares it (runs/release_run14.rst).
-- record: --record wrote runs/signoff.csv.
+- record: --record wrote runs/signoff.csv. Since release 1.2 that file holds run 19's record, and run 14's
+  is kept as runs/signoff_run14.csv.
 
 Own checks
 ----------
