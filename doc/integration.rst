@@ -3,15 +3,15 @@ lens_deconv integration manual
 
 ``lens_deconv`` is delivered to the chip as a hard block on sky130_fd_sc_hd. It is a rectangle of 3238.26 x 2158.84 um with its signal pins on the die edge on met2 and met3, its own routing on met1 to met4, and its supply straps on met5 on the chip's strap tracks. It contains ten SRAM macros, eight scan chains and two clock trees, one for ``pix_clk`` and one for ``hclk``. What is seen at its ports and registers is specified in the lens_deconv interface manual, and its structure in the lens_deconv plan.
 
-The views are those that ``make views`` built inside run 14, the final run, from its routed database after the repair on that database, which its own check took. Run 14 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 003b838 with an empty build folder, on 12 threads. It started at 19:14 and ended at 00:04 the next day, and the clone was not changed while it ran. Against run 13 its only flow change is in the clock-tree step (flow/tree_transition.tcl, called from flow/clock_balance.tcl). Before the balancing, each clock net whose slowest load is over 0.45 ns at ss_100C_1v60 on placement parasitics gets a clkbuf_16 driver or has its loads split in quadrants. Synthesis and placement are those of run 13, while the clock trees, their latencies, the hold buffers and everything after the tree step differ.
+The views are those that ``make views`` built inside run 19, the final run of release 1.2, from its routed database after the repair on that database, which its own check took. Run 19 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 57ea0be with an empty build folder, on 12 threads. It started at 15:10 and ended at 19:02, and the clone was not changed while it ran. Its RTL is that of release 1.2, with the pixel inputs registered at their pins (see Port budgets). Against run 18 its flow has three changes. The clock-tree step gives each clock gate whose output runs over 200 um a clkbuf_16 beside it (flow/cts_post.tcl), the check of the repair on the routed database refuses any clock pin over 0.5 ns at ss_100C_1v60 on the repair's own extraction, and ``make final`` refuses a merged layout in which a cell has no LEF. Release 1.0's views are those of run 14 (commit 003b838), and they are rebuilt from a checkout of that commit.
 
-The sign-off of run 14 ends with ``SIGNOFF PASS lens_deconv: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``. Setup and hold are met at every corner in both modes, and no pin is over its transition, capacitance or fanout limit. One of the project's own checks failed in the same make, which therefore ended with exit status 2. It is listed as open in signoff/pending:
+The sign-off of run 19 ends with ``SIGNOFF PASS lens_deconv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Its lock check compared the locked limits and passed. Setup and hold are met at every corner in both modes, and no pin is over its transition, capacitance or fanout limit. One of the project's own checks failed in the same make, which therefore ended with exit status 2. It is listed as open in signoff/pending:
 
-- the flow figures, with a global-route WNS of -0.102 ns against +0.335 ns on the routed database before its repair (0.437 ns apart), and wire delay within 10% of extraction on 436 of the 1,325 nets over 300 um (32.9%).
+- the flow figures, with wire delay within 10% of extraction on 512 of the 1,516 nets over 300 um (33.8%). The global-route WNS of +0.233 ns against +0.466 ns on the routed database before its repair (0.233 ns apart) is within its 0.3 ns target.
 
 Since commit c51d62d this check times every stage with one corner loaded and the parasitics read before the SDC, and it compares global route with the routed database before its repair, where run 13 was compared with the final database.
 
-The block therefore passes every check of the sign-off command, but it does not yet meet every requirement and is not signed off. The other own checks passed on run 14: the repair's own check, the scan shift simulation, the four-state reset simulation in both release orders, the clock-tree transition check, the floorplan check and ``make views``. The clock-tree transition check found none of the 10,080 clock-tree pins over 0.5 ns at any corner in either mode, with the worst at 0.472 ns at ss_100C_1v60 (``clkbuf_leaf_104_pix_clk/A``), 0.311 ns at tt_025C_1v80 and 0.231 ns at ff_n40C_1v95. Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
+The block therefore passes every check of the sign-off command, but it does not yet meet every requirement and is not signed off. The other own checks passed on run 19: the repair's own check, the scan shift simulation, the four-state reset simulation in both release orders, the clock-tree transition check, the floorplan check, the pin-stage check and ``make views``. The clock-tree transition check found none of the 9,060 clock-tree pins over 0.5 ns at any corner in either mode, with the worst at 0.455 ns at ss_100C_1v60 (``clock_pin_buffer_1_18912830/A``), 0.296 ns at tt_025C_1v80 and 0.217 ns at ff_n40C_1v95. Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
 
 Views
 -----
@@ -49,16 +49,16 @@ Views
      - the signal pins by side, from the abstract
      -
 
-The GDS is copied, not rewritten. The flow merges the SRAM GDS files, which define the same leaf cells, so ten shared leaf cells (bitcells, sense amplifiers, write drivers, decoder gates and flops) carry their shapes twice (checked on the GDS of run 14). The geometry is unchanged, and DRC found no marker on it in the sign-off of run 14 (density was not checked).
+The GDS is copied, not rewritten. The flow merges the SRAM GDS files, which define the same leaf cells, so ten shared leaf cells (bitcells, sense amplifiers, write drivers, decoder gates and flops) carry their shapes twice (checked on the GDS of run 19). The geometry is unchanged, and DRC found no marker on it in the sign-off of run 19 (density was not checked).
 
 The extraction runs in one session a corner with the kit's OpenRCX rules for that corner (max, nominal, min) and the contact resistances of the kit's own extraction deck.
 
-The timing models are written by ``write_timing_model``, one OpenROAD session a corner with only that corner's Liberty and SPEF loaded, from constraints/func.sdc without its ``set_driving_cell`` line (a driving cell would be counted into every arc from a clock port). The SRAMs take their typical view at every corner, as in sign-off. In run 14 ``make views`` ran one job at a time and took 5 minutes 47 seconds, on a machine shared with another sign-off run. The make log does not time the target, so this is read from the times of the folder and files that it wrote. ``make -j`` was not timed on run 14.
+The timing models are written by ``write_timing_model``, one OpenROAD session a corner with only that corner's Liberty and SPEF loaded, from constraints/func.sdc without its ``set_driving_cell`` line (a driving cell would be counted into every arc from a clock port). The SRAMs take their typical view at every corner, as in sign-off. In run 19 ``make views`` ran one job at a time and took 5 minutes 20 seconds. The make log does not time the target, so this is read from the times of the folder and files that it wrote. ``make -j`` was not timed on run 19.
 
 Outline and pins
 ----------------
 
-The block is placed in R0, as the pin sides below assume. MY keeps the supply straps on their tracks but exchanges the west and east pins, and MX or R180 moves the straps off the chip's tracks (see Supply grid). The pins below are those of the abstract of run 14 (pins.txt). Spans are the pin centres along the edge, from the block's origin.
+The block is placed in R0, as the pin sides below assume. MY keeps the supply straps on their tracks but exchanges the west and east pins, and MX or R180 moves the straps off the chip's tracks (see Supply grid). The pins below are those of the abstract of run 19 (pins.txt). Spans are the pin centres along the edge, from the block's origin.
 
 .. list-table::
    :header-rows: 1
@@ -80,21 +80,21 @@ The block is placed in R0, as the pin sides below assume. MY keeps the supply st
      - ``pix_out_valid``, ``pix_out_data[11:0]``, ``pix_out_frame_start``, ``pix_out_line_start``, ``pix_out_ready``
      - 16
      - met3
-     - y 491.30 to 823.14
+     - y 533.46 to 809.54
    * - south
      - AHB-Lite slave, ``hclk``, ``hresetn``, ``irq``
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
      - 89
      - met2
-     - x 2388.55 to 2658.11
+     - x 2388.55 to 2659.95
    * - north
      - test
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - met2
-     - x 1001.19 to 3051.87
+     - x 842.03 to 3051.87
 
-The pixel input pins face the mouth of the first line-buffer channel, the outputs lie above the coefficient macro, and the bus pins lie under it. The chip's frame-store writer sits across the die from the east edge, and its wires are budgeted in the output delays below.
+The pixel input pins face the mouth of the first line-buffer channel, the outputs lie above the coefficient macro, and the bus pins lie on the south edge just west of it. The chip's frame-store writer sits across the die from the east edge, and its wires are budgeted in the output delays below.
 
 Each input pin carries, as ``ANTENNAGATEAREA``, the gate area of the cells that it drives inside the block, and each output pin, as ``ANTENNADIFFAREA``, the diffusion area of its driver. OpenROAD writes the abstract without them, so they are added from the cell LEFs. The block's own antenna diodes are not counted, which errs on the safe side. ``htrans[0]`` is not read by the block and has neither.
 
@@ -127,11 +127,11 @@ The supplies are ``VDD`` and ``VSS`` at 1.8 V nominal. Inside the block the grid
      - 90 k um (90 to 2070)
      - 23
 
-The straps are those of the abstract of run 14. Every strap runs from x = 0 to x = 3238.26 um and is a pin of its net in the abstract. The chip's met5 straps (3.2 um, ``VDD`` and ``VSS`` alternating, each net every 90 um) must lie on these centre lines, which is the case when the block's origin sits on a multiple of 90 um in y of the chip's strap grid, with the chip's ``VDD`` straps on odd multiples of 45 um. The chip's straps join the block's at the west and east edges. These strap ends are the feed points of the block's IR-drop analysis, so at least the straps at both edges must be driven by the chip.
+The straps are those of the abstract of run 19. Every strap runs from x = 0 to x = 3238.26 um and is a pin of its net in the abstract. The chip's met5 straps (3.2 um, ``VDD`` and ``VSS`` alternating, each net every 90 um) must lie on these centre lines, which is the case when the block's origin sits on a multiple of 90 um in y of the chip's strap grid, with the chip's ``VDD`` straps on odd multiples of 45 um. The chip's straps join the block's at the west and east edges. These strap ends are the feed points of the block's IR-drop analysis, so at least the straps at both edges must be driven by the chip.
 
-The abstract of run 14 also has two short rows of ``VSS`` met5 stripes inside the outline, centred at y = 35.7 and 2102.9 um and running from x = 10.12 to 2250.8 um in four pieces each. They reach neither edge, lie off the chip's strap tracks and need no connection from the chip, and the keep-out covers them.
+The abstract of run 19 also has two short rows of ``VSS`` met5 stripes inside the outline, centred at y = 35.7 and 2102.9 um and running from x = 10.12 to 2250.8 um in four pieces each. They reach neither edge, lie off the chip's strap tracks and need no connection from the chip, and the keep-out covers them.
 
-The requirements allow 2% static drop on each rail for the block's own share. The sign-off of run 14 finds the drops below at tt_025C_1v80 with the workload's activity, 7 mW for each line-buffer SRAM and 1 mW for the coefficient SRAM, fed at the strap ends (48 points on ``VDD``, 46 on ``VSS``). The block's power in that analysis is 145.5 mW, of which 106.5 mW are the SRAMs. Both are estimates, because the SRAMs' power is only what their views and those two figures give.
+The requirements allow 2% static drop on each rail for the block's own share. The sign-off of run 19 finds the drops below at tt_025C_1v80 with the workload's activity, 7 mW for each line-buffer SRAM and 1 mW for the coefficient SRAM, fed at the strap ends (48 points on ``VDD``, 46 on ``VSS``). The block's power in that analysis is 145.6 mW, of which 106.5 mW are the SRAMs. Both are estimates, because the SRAMs' power is only what their views and those two figures give.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ The requirements allow 2% static drop on each rail for the block's own share. Th
      - ``u_line_buffer.u_bank2_slice1.u_sram``
      - 1.29%
    * - ``VSS``
-     - 0.56% (10.1 mV)
+     - 0.56% (10.0 mV)
      - ``u_line_buffer.u_bank2_slice2.u_sram``
      - 1.44%
 
@@ -203,7 +203,7 @@ The order in which the two are released is free. When both are applied, ``hreset
 Port budgets
 ------------
 
-Every port is timed in the block against the mean clock arrival over the registers of its clock, not against the clock at the clock pin. The budgets below are the delays outside the block, from that mean arrival, as written in constraints/func.sdc. On run 14 the 177 ``pix_clk`` registers on port paths lie within 0.310 ns of the mean at ss_100C_1v60, and the 430 ``hclk`` ones within 0.151 ns, the ends of the scan chains included (see Test). The largest offsets are at ``u_output_stage.read_pointer[3]_reg`` (0.310 ns late) and ``hrdata[25]_reg`` (0.151 ns late). These offsets are those of the clocks check in the sign-off of run 14, on its own extraction. They are within sign-off's port skew limits (0.5 ns for ``pix_clk``, 0.6 ns for ``hclk``), but wider than the 0.15 ns to which the flow balances these registers on its own timing (lens_deconv plan, section Clocks).
+Every port is timed in the block against the mean clock arrival over the registers of its clock, not against the clock at the clock pin. The budgets below are the delays outside the block, from that mean arrival, as written in constraints/func.sdc. On run 19 the 62 ``pix_clk`` registers on port paths lie within 0.307 ns of the mean at ss_100C_1v60, and the 428 ``hclk`` ones within 0.149 ns, the ends of the scan chains included (see Test). The largest offsets are at ``u_frame_control.pin_data[5]_reg`` (0.307 ns early) and ``u_ahb_regs.snapshot_gain[0][15]_reg`` (0.149 ns late). These offsets are those of the clocks check in the sign-off of run 19, on its own extraction. They are within sign-off's port skew limits (0.5 ns for ``pix_clk``, 0.6 ns for ``hclk``). The ``pix_clk`` offset is wider than the 0.15 ns to which the flow balances these registers on its own timing, and the ``hclk`` one lies just within it (lens_deconv plan, section Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ Every port is timed in the block against the mean clock arrival over the registe
      - 12.5 ns from the pin to the registers inside the block, no hold check
      -
 
-Since the RTL of release 1.2 (commits 7b0a496 and e334247), each of the fifteen pixel inputs ends on a register placed beside its pin, so the input budget covers only the port buffer and a short wire (lens_deconv plan, section Pixel input crossing). Run 14 was built from the RTL before that stage, and its offsets and figures in this manual describe pixel inputs whose paths ran through the frame decode near (2250, 530) um before their first register.
+Since the RTL of release 1.2 (commits 7b0a496 and e334247), each of the fifteen pixel inputs ends on a register placed beside its pin, so the input budget covers only the port buffer and a short wire (lens_deconv plan, section Pixel input crossing). Run 19 is built from that RTL, and its pin-stage check finds the fifteen registers within 32.7 um of their pins, the farthest being ``u_frame_control.pin_data[5]_reg``. Run 14 was built from the RTL before that stage, so the pixel input paths of release 1.0's views run through the frame decode before their first register.
 
 The block assumed that each input is driven by a ``sky130_fd_sc_hd__buf_2`` and that each output drives 20 fF. A chip driver with a slower edge, or a larger load, uses up part of the budget. In ``shift`` every timed port has 10 ns in and out.
 
@@ -265,7 +265,7 @@ sdc/lens_deconv_func.sdc and sdc/lens_deconv_shift.sdc are generated from the bl
 
 They leave out the block's own on-chip variation, the SRAM derates, the transition and fanout limits, and the driving cell and load, because the chip sets its own and the block's are already in the models. ``set_propagated_clock`` is left to the chip as well. The reference pin that the block's SDC uses for the mean arrival is an internal pin and cannot appear in a chip constraint, so the budgets are moved to the clock pin as above. The sign-off of the block keeps using constraints/func.sdc and constraints/shift.sdc.
 
-On run 14 the ``func`` file holds, for example, ``set_input_delay -max 9.821`` on the pixel inputs (5.0 + 4.821), ``set_output_delay -max 3.279`` on the pixel outputs (8.1 - 4.821) and ``set_output_delay -min -1.808`` on them (0.0 - 1.808).
+On run 19 the ``func`` file holds, for example, ``set_input_delay -max 9.910`` on the pixel inputs (5.0 + 4.910), ``set_output_delay -max 3.190`` on the pixel outputs (8.1 - 4.910) and ``set_output_delay -min -1.842`` on them (0.0 - 1.842).
 
 Timing models
 -------------
@@ -274,7 +274,7 @@ The models describe the ``func`` mode. Inputs carry ``setup_rising`` and ``hold_
 
 The models include the block's 5% variation and the SRAMs' 10%, so the chip should not derate the model's arcs again. Three limits of the models must be known at the chip:
 
-- They take the block's clock tree at its late arrival for setup and hold alike. Against flat timing with the block's variation, an input's setup check therefore reads too small. At ss_100C_1v60 on run 14, ``pix_in_valid`` has a setup of 1.047 ns in the model (falling data, 0.924 ns rising). With the port SDC's input delay of 9.821 ns and 0.35 ns of uncertainty, the model leaves +1.282 ns of setup slack, while flat timing of the same paths, with the model's SDC on the routed database and the views' extraction, leaves +0.536 ns, so the input needs 1.793 ns. Hold at the inputs reads pessimistic for the same reason. On run 14 these paths ran from the pin through the frame decode. Since the RTL of release 1.2 they end on the input's register beside its pin, so these figures hold for run 14's views only.
+- They take the block's clock tree at its late arrival for setup and hold alike. Against flat timing with the block's variation, an input's setup check therefore reads too small. At ss_100C_1v60 on run 19, ``pix_in_valid`` has a setup of -2.583 ns in the model (falling data, -3.048 ns rising), which is negative because the clock takes longer from its pin to the input's register than the data takes from its pin. With the port SDC's input delay of 9.910 ns and 0.35 ns of uncertainty, the model leaves +4.823 ns of setup slack, while flat timing of the same paths, with the model's SDC on the routed database and the views' extraction, leaves +4.261 ns, so the model's setup would have to read -2.021 ns to match flat timing. Hold at the inputs reads pessimistic for the same reason. On run 19 these paths end on the input's register beside its pin (``u_frame_control.pin_valid_reg``).
 - Each arc has one value, the late one, so the clock-to-output arcs give the chip's hold checks the slowest delay of the corner.
 - Every figure that passes through an SRAM rests on its typical view.
 
@@ -283,7 +283,7 @@ The chip's sign-off timing must therefore read the block flat, from lens_deconv.
 Test
 ----
 
-Full scan uses eight chains. Chains 0 to 6 hold the 4803 ``pix_clk`` flops (687 in chain 0 and 686 in each of the others) and chain 7 the 432 ``hclk`` flops, so no chain changes clock (run 14). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains are stitched by placement, and each starts and ends on a flop with no clock gate ahead of it, so that the balancing of the port registers in the clock tree can move it. The scan shift simulation (make scan-sim) passes through every chain on the final netlist of run 14, 5235 flops with no miss.
+Full scan uses eight chains. Chains 0 to 6 hold the 4779 ``pix_clk`` flops (682 in chains 3 and 6 and 683 in each of the others) and chain 7 the 432 ``hclk`` flops, so no chain changes clock (run 19). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains are stitched by placement, and each starts and ends on a flop with no clock gate ahead of it, so that the balancing of the port registers in the clock tree can move it. The scan shift simulation (make scan-sim) passes through every chain on the final netlist of run 19, 5211 flops with no miss.
 
 .. list-table::
    :header-rows: 1
@@ -294,54 +294,54 @@ Full scan uses eight chains. Chains 0 to 6 hold the 4803 ``pix_clk`` flops (687 
      - last flop
      - offset
    * - 0
-     - ``u_frame_control.token_data[0]_reg``
-     - -0.245 ns
+     - ``u_frame_control.pin_data[5]_reg``
+     - -0.307 ns
      - ``u_line_buffer.u_bank2_slice0.write_enable_reg``
-     - -0.072 ns
+     - -0.067 ns
    * - 1
-     - ``u_limiter.gate[12].u_gate.enable_reg``
-     - +0.257 ns
+     - ``u_frame_control.token_restart_reg``
+     - +0.081 ns
      - ``u_limiter.gate[10].u_gate.enable_reg``
-     - +0.082 ns
+     - -0.016 ns
    * - 2
-     - ``basis[0].u_basis_conv.gate[1].u_gate.enable_reg``
-     - +0.130 ns
-     - ``basis[0].u_basis_conv.gate[2].u_gate.enable_reg``
-     - +0.049 ns
+     - ``u_limiter.gate[8].u_gate.enable_reg``
+     - +0.080 ns
+     - ``basis[0].u_basis_conv.gate[3].u_gate.enable_reg``
+     - +0.072 ns
    * - 3
-     - ``u_coef_interp.weight[7]_reg``
-     - +0.017 ns
-     - ``u_coef_interp.weight[17]_reg``
-     - +0.004 ns
+     - ``u_coef_interp.weight[23]_reg``
+     - -0.050 ns
+     - ``basis[0].u_basis_conv.gate[1].u_gate.enable_reg``
+     - +0.072 ns
    * - 4
-     - ``u_coef_interp.weight[16]_reg``
-     - +0.074 ns
-     - ``u_coef_interp.weight[8]_reg``
-     - +0.067 ns
+     - ``u_coef_interp.weight[21]_reg``
+     - -0.036 ns
+     - ``u_coef_interp.horizontal_base_q[0][15]_reg``
+     - -0.055 ns
    * - 5
      - ``u_coef_interp.weight[10]_reg``
-     - +0.009 ns
-     - ``u_coef_interp.horizontal_high_q[0][7]_reg``
-     - +0.046 ns
+     - +0.017 ns
+     - ``u_coef_interp.horizontal_high_q[0][60]_reg``
+     - -0.034 ns
    * - 6
-     - ``u_coef_interp.horizontal_low_q[0][7]_reg``
-     - +0.046 ns
-     - ``u_coef_interp.horizontal_low_q[0][34]_reg``
-     - -0.134 ns
+     - ``u_coef_interp.horizontal_high_q[0][57]_reg``
+     - -0.070 ns
+     - ``u_coef_interp.horizontal_high_q[0][52]_reg``
+     - -0.020 ns
    * - 7
-     - ``u_pix_reset_hclk.stage1_q_reg``
-     - +0.033 ns
-     - ``u_ahb_regs.u_commit_ack_sync.stage2_q_reg``
-     - +0.033 ns
+     - ``u_ahb_regs.gen_status[1].u_request_sync.stage1_q_reg``
+     - -0.148 ns
+     - ``u_ahb_regs.gen_status[0].u_request_sync.stage2_q_reg``
+     - -0.148 ns
 
-The chain ends are those of the flow's scan_chains.rpt in run 14. The offsets are their clock arrivals less their clock's mean arrival at ss_100C_1v60, in the ``func`` timing of the sign-off of run 14. Every end lies within sign-off's port skew limit, and the first flops of chains 0 and 1 lie outside the 0.15 ns of the flow's balancing.
+The chain ends are those of the flow's scan_chains.rpt in run 19. The offsets are their clock arrivals less their clock's mean arrival at ss_100C_1v60, in the ``func`` timing of the sign-off of run 19. Every end lies within sign-off's port skew limit, and the first flop of chain 0, a pin-stage register, lies outside the 0.15 ns of the flow's balancing.
 
-The ``shift`` mode of run 14 meets setup and hold at every corner in sign-off. Its worst hold is +0.049 ns at ff_n40C_1v95, between two registers inside ``u_coef_interp``, and its worst setup +4.424 ns at ss_100C_1v60. The scan inputs keep at least +0.242 ns of hold in both modes, at ff_n40C_1v95 from ``scan_in[4]`` into the first flop of chain 4. ``scan_in[5]`` has +0.710 ns there into ``u_coef_interp.weight[10]_reg``.
+The ``shift`` mode of run 19 meets setup and hold at every corner in sign-off. Its worst hold is +0.047 ns at ff_n40C_1v95, between two registers inside ``u_coef_interp``, and its worst setup +2.884 ns at ss_100C_1v60. The scan inputs keep at least +0.247 ns of hold in both modes, at ff_n40C_1v95 from ``scan_in[1]`` into the first flop of chain 1. ``scan_in[5]`` has +0.387 ns there into ``u_coef_interp.weight[10]_reg``.
 
 Figures
 -------
 
-Made by ``make views`` inside run 14 on its final database (build/flow), with the ``func`` SDC without its driving cell and the views' own extraction (timing/CORNER.txt in the views' folder). The sign-off rows come from the sign-off of run 14 on the same database, with the driving cell and sign-off's own extraction. Each slack row is the worst of every check of its kind, recovery and removal included.
+Made by ``make views`` inside run 19 on its final database (build/flow), with the ``func`` SDC without its driving cell and the views' own extraction (timing/CORNER.txt in the views' folder). The sign-off rows come from the sign-off of run 19 on the same database, with the driving cell and sign-off's own extraction. Each slack row is the worst of every check of its kind, recovery and removal included.
 
 .. list-table::
    :header-rows: 1
@@ -351,55 +351,55 @@ Made by ``make views`` inside run 14 on its final database (build/flow), with th
      - tt_025C_1v80
      - ff_n40C_1v95
    * - mean clock arrival, ``pix_clk``
-     - 4.821 ns
-     - 2.711 ns
-     - 1.808 ns
+     - 4.910 ns
+     - 2.759 ns
+     - 1.842 ns
    * - mean clock arrival, ``hclk``
-     - 2.151 ns
-     - 1.190 ns
-     - 0.798 ns
+     - 1.993 ns
+     - 1.105 ns
+     - 0.744 ns
    * - setup slack, ``func``
-     - +0.491 ns
-     - +2.061 ns
-     - +2.529 ns
+     - +0.520 ns
+     - +1.978 ns
+     - +2.465 ns
    * - hold slack, ``func``
-     - +0.107 ns
-     - +0.065 ns
-     - +0.015 ns
+     - +0.200 ns
+     - +0.090 ns
+     - +0.039 ns
    * - mean clock arrival, ``pix_clk``, sign-off
-     - 4.922 ns
-     - 2.766 ns
-     - 1.845 ns
+     - 5.011 ns
+     - 2.814 ns
+     - 1.879 ns
    * - mean clock arrival, ``hclk``, sign-off
-     - 2.278 ns
-     - 1.260 ns
-     - 0.844 ns
+     - 2.114 ns
+     - 1.171 ns
+     - 0.788 ns
    * - setup slack, ``func``, sign-off
-     - +0.361 ns
-     - +1.904 ns
-     - +2.427 ns
+     - +0.470 ns
+     - +1.811 ns
+     - +2.355 ns
    * - hold slack, ``func``, sign-off
-     - +0.238 ns
-     - +0.121 ns
-     - +0.049 ns
+     - +0.245 ns
+     - +0.090 ns
+     - +0.047 ns
    * - setup slack, ``shift``, sign-off
-     - +4.424 ns
-     - +8.177 ns
-     - +9.726 ns
+     - +2.884 ns
+     - +7.249 ns
+     - +9.112 ns
    * - hold slack, ``shift``, sign-off
-     - +0.303 ns
-     - +0.121 ns
-     - +0.049 ns
+     - +0.245 ns
+     - +0.090 ns
+     - +0.047 ns
 
-The port SDC takes the ss_100C_1v60 and ff_n40C_1v95 arrivals of the first two rows. Sign-off, with its driving cell and its own extraction, puts the mean arrivals 0.04 to 0.13 ns later. The views' logs give only the figures of the table, so the paths below were read from an OpenSTA session with the views' SDC, Liberty files and SPEF on the final database of run 14, run after run 14 and outside ``make views``.
+The port SDC takes the ss_100C_1v60 and ff_n40C_1v95 arrivals of the first two rows. Sign-off, with its driving cell and its own extraction, puts the mean arrivals 0.04 to 0.12 ns later. The views' logs give only the figures of the table, so the paths below were read from an OpenSTA session with the views' SDC, Liberty files and SPEF on the final database of run 19, run after run 19 and outside ``make views``.
 
-At ss_100C_1v60 the worst setup path is the same in both sessions, from ``pix_in_frame_start`` to ``u_frame_control.write_slot[2]_reg``, with 0.13 ns less slack in sign-off, which drives the input through its driving cell. At tt_025C_1v80 and ff_n40C_1v95 the worst setup in both is the 12.5 ns bound from ``hresetn`` to the reset synchronizer ``u_hresetn_pix``, which sign-off checks as recovery. The setup check alone has +2.221 and +2.874 ns there in sign-off, from ``pix_out_ready`` to ``pix_out_line_start_reg``.
+At ss_100C_1v60 the worst setup path in the views is from ``basis[0].u_basis_conv.operand[1287]_reg`` to ``basis[0].u_basis_conv.u_tree.compress[7].adder[0].b[9]_reg``, which sign-off has at the same +0.520 ns. Sign-off's worst is from ``pix_out_ready`` to ``u_output_stage.write_pointer[5]_reg``, with 0.07 ns less slack than in the views, because sign-off drives the input through its driving cell. At tt_025C_1v80 and ff_n40C_1v95 the worst setup in both is the 12.5 ns bound from ``hresetn`` to the reset synchronizer ``u_hresetn_pix``, which sign-off checks as recovery. The setup check alone has +2.172 and +2.859 ns there in sign-off, from ``pix_out_ready`` to ``u_output_stage.write_pointer[5]_reg`` at tt_025C_1v80 and to ``pix_out_data[2]_reg`` at ff_n40C_1v95.
 
-At ss_100C_1v60 the worst hold in both sessions is the removal from ``hresetn`` to ``u_ahb_regs.gen_gain[2].gain_word_q[11]_reg``. At tt_025C_1v80 and ff_n40C_1v95 the worst hold in the views is from ``hwdata[25]`` to ``u_ahb_regs.gen_gain[1].gain_word_q[25]_reg``, which sign-off, with its ``sky130_fd_sc_hd__buf_2`` driving cell, has at +0.127 and +0.054 ns. Without a driving cell the input arrives earlier, so the views' +0.015 ns at ff_n40C_1v95 is what is left for a chip driver faster than that cell. Sign-off's worst hold at those two corners lies between registers inside ``u_coef_interp``.
+At ss_100C_1v60 the worst hold in the views is the removal from ``hresetn`` to ``hrdata[17]_reg``, which sign-off, with its driving cell, has at +0.353 ns. Sign-off's worst hold at that corner, and the worst in both sessions at tt_025C_1v80, lies between registers inside ``u_coef_interp``. At ff_n40C_1v95 the worst hold in the views is from ``hwdata[19]`` to ``u_ahb_regs.gen_gain[3].gain_word_q[19]_reg``, which sign-off, with its ``sky130_fd_sc_hd__buf_2`` driving cell, has at +0.078 ns. Without a driving cell the input arrives earlier, so the views' +0.039 ns at ff_n40C_1v95 is what is left for a chip driver faster than that cell. Sign-off's worst hold at that corner lies between registers inside ``u_coef_interp``.
 
-Run 14 has no open net. Sign-off finds none of its 51,376 signal nets open and its LVS matches, and every loaded net of the views' SPEF (50,999 at each corner) is annotated in full. Sign-off finds no net over the antenna ratio. The repair on the routed database brought the nets over the ratio from 73 to 0 in three antenna rounds, and on its own extraction the slew misses from 134 pins to 0 and the SRAM output capacitance misses from 2 to 0. It buffered three SRAM read-data pins above nine tenths of their limit and put repeaters on four nets whose route resistance (1,815 to 2,527 ohm) set their slew. Sign-off finds no pin over its transition, capacitance or fanout limit at any corner, and its largest SRAM output load is 24.06 fF against 27.56 fF.
+Run 19 has no open net. Sign-off finds none of its 51,385 signal nets open and its LVS matches, and every loaded net of the views' SPEF (51,008 at each corner) is annotated in full. Sign-off finds no net over the antenna ratio. The repair on the routed database brought the nets over the ratio from 74 to 0 in two antenna rounds, and on its own extraction the slew misses from 16 pins to 0. There was no SRAM output capacitance miss before or after the repair, and it put no buffer at an SRAM output and no repeater on a route. Sign-off finds no pin over its transition, capacitance or fanout limit at any corner, and its largest SRAM output load is 23.9 fF against 27.56 fF.
 
 What was not run
 ----------------
 
-No chip top has read these views. The abstract was not placed in a chip floorplan, the models and the constraints were not read by a chip's timing, and no flat timing across the chip was run. The GDS was not checked again apart from its SRAM content, and the netlist with supply pins was not compared with the layout here. Sign-off's LVS of run 14 compared 487,434 instances, the count of that netlist, with the SRAMs as black boxes. The model against flat timing was compared for ``pix_in_valid`` at ss_100C_1v60 only. The flat slack comes from an OpenSTA session outside ``make views``, and the model's slack was worked out from the setup value in the model, without reading the model into a timer. The sign-off of run 14 did not compare the locked limits, because its lock check was not applicable in the clone.
+No chip top has read these views. The abstract was not placed in a chip floorplan, the models and the constraints were not read by a chip's timing, and no flat timing across the chip was run. The GDS was not checked again apart from its SRAM content, and the netlist with supply pins was not compared with the layout here. Sign-off's LVS of run 19 compared 487,765 instances, the count of that netlist, with the SRAMs as black boxes. The model against flat timing was compared for ``pix_in_valid`` at ss_100C_1v60 only. The flat slack comes from an OpenSTA session outside ``make views``, and the model's slack was worked out from the setup value in the model, without reading the model into a timer.
