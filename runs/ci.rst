@@ -90,7 +90,11 @@ them has a row in runs/runs.csv.
      - 27
      - passed
      - at nice 19 beside run 19 at 12 threads; placement margin of 0.55 ns, the routed repair's clock class
+   * - e004111
+     - 30
+     - passed
+     - the release commit of 1.2's records; the commits after it change only the integration manual and this record
 
-The dry run at 01b88f5 failed in the floorplan check, and the eighteen from 1e44547 on passed.
+The dry run at 01b88f5 failed in the floorplan check, and the nineteen from 1e44547 on passed.
 Only the one at 38e9d0e passed within the 20-minute aim. An empty machine entry means that no
 other load was noted with the time.
