@@ -70,10 +70,15 @@ set_input_delay {*}$bus_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$bus_outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_outside -min 0.0 [get_ports {scan_out[7]}]
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
+    # Against both clocks, so that hold repair reaches the flops of chain 7 on hclk as well; the
+    # hold check between the clocks is dropped below.
     set_input_delay {*}$pix_outside -max 6.25 $test_ports
     set_input_delay {*}$pix_outside -min 0.0 $test_ports
-    # Setup from the test ports counts only in shift mode, at 40 ns, where sign-off times it. Within
-    # the flow it would have scan_en reach every flop in one pixel period, so it is not repaired here.
+    set_input_delay {*}$bus_outside -max 6.25 -add_delay $test_ports
+    set_input_delay {*}$bus_outside -min 0.0 -add_delay $test_ports
+    # Setup from scan_en counts only in shift mode, at 40 ns, where sign-off times it; test_mode is
+    # held through the test and timed in no mode. Within the flow setup would have scan_en reach
+    # every flop in one pixel period, so it is not repaired here.
     set_false_path -setup -from $test_ports
 }
 

@@ -8,8 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# Shift mode holds the scan enable on and bypasses the reset synchronizers, so only the chains are timed.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Shift mode holds test_mode on, which bypasses the reset synchronizers. The tester holds test_mode
+# through the whole test, so it is a constant here. scan_en is timed from its port (below), to every
+# scan flop and clock gate.
+set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -60,6 +62,20 @@ set_input_delay {*}$bus_outside -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$bus_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$bus_outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_outside -min 0.0 [get_ports {scan_out[7]}]
+
+# scan enable
+# The tester drives scan_en against the shift clocks and lets it settle for 30 ns before the edge
+# that first uses it: an input budget of 10 ns against each clock. The flops of chains 0 to 6 take it
+# against pix_clk and those of chain 7 against hclk; the budget against the other clock would be
+# taken as a crossing and bounded to 12.5 ns, so it is dropped there. The hold check against each
+# clock stays.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$pix_outside -max 10.0 $scan_enable
+set_input_delay {*}$pix_outside -min 0.0 $scan_enable
+set_input_delay {*}$bus_outside -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$bus_outside -min 0.0 -add_delay $scan_enable
+set_false_path -from [get_clocks pix_clk] -through $scan_enable -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks pix_clk]
 
 # resets
 # pix_rst_n comes from the chip's reset controller with no timing to either clock. In shift mode

@@ -117,6 +117,10 @@ module ahb_regs (
   logic [3:0]  gain_clk;
   logic        frame_count_clk;
 
+  logic        hresetn_seen_n;
+  logic        bus_clear;
+  logic        pix_reset_seen_q;
+  logic        both_resets_q;
   logic        commit_request_q;
   logic        commit_ack_seen;
   logic        pending;
@@ -147,7 +151,23 @@ module ahb_regs (
   logic        processing_clk;
 
   logic [2:0]  pixel_event;
+  logic [2:0]  pixel_event_q;
   logic [2:0]  status_set;
+
+  // hresetn as the registers behind a commit see it
+  // Every register that feeds the commit request or the snapshot (the write decode, the staged
+  // settings, coefficient port 0 and the snapshot clear) takes hresetn as a synchronous clear from
+  // this two-stage sample, so an asynchronous assertion changes none of them between hclk edges and
+  // all of them take it at the same edge. The release passes at once, so the address phase at h1 is
+  // still taken.
+  bit_sync u_hresetn_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (hresetn),
+    .q     (hresetn_seen_n)
+  );
+
+  assign bus_clear = !hresetn_seen_n & !hresetn;
 
   // address phase decode
   assign transfer = hsel & hready & htrans[1];
@@ -226,20 +246,27 @@ module ahb_regs (
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
       hrdata_q <= '0;
-      register_write_q <= 1'b0;
       register_read_wait_q <= 1'b0;
-      data_index_q <= '0;
       coef_read_wait_q <= 1'b0;
     end else begin
       hreadyout_q <= hreadyout_d;
       hresp_q <= hresp_d;
       hrdata_q <= hrdata_d;
-      register_write_q <= register_access & hwrite;
       register_read_wait_q <= register_access & !hwrite & register_write_q;
+      coef_read_wait_q <= (coef_access & !hwrite & !coef_write_q) | coef_read_deferred_q;
+    end
+  end
+
+  // the write decode, cleared through the bus-reset sample
+  always_ff @(posedge hclk) begin
+    if (bus_clear) begin
+      register_write_q <= 1'b0;
+      data_index_q <= '0;
+    end else begin
+      register_write_q <= register_access & hwrite;
       if (register_access) begin
         data_index_q <= address_index;
       end
-      coef_read_wait_q <= (coef_access & !hwrite & !coef_write_q) | coef_read_deferred_q;
     end
   end
 
@@ -248,11 +275,10 @@ module ahb_regs (
   assign hrdata = hrdata_q;
 
   // coefficient port 0
-  // These flops take hresetn as a synchronous clear, so an assertion in a write's
+  // These flops take the bus-reset sample as a synchronous clear, so an assertion in a write's
   // data phase leaves address and enables stable through the edge that writes.
-  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (bus_clear) begin
       coef_write_q <= 1'b0;
       coef_read_deferred_q <= 1'b0;
       coef_address_q <= '0;
@@ -264,7 +290,6 @@ module ahb_regs (
       end
     end
   end
-  /* verilator lint_on SYNCASYNCNET */
 
   // a read goes to the macro in its own address phase unless a write holds the port
   assign coef_select = coef_write_q | coef_read_deferred_q | (coef_access & !hwrite);
@@ -284,30 +309,33 @@ module ahb_regs (
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      enable_q <= 1'b0;
-      map_bank_q <= 1'b0;
       irq_enable_q <= '0;
-    end else begin
-      if (write_ctrl) begin
-        enable_q <= hwdata[0];
-        map_bank_q <= hwdata[1];
-      end
-      if (write_irq_enable) begin
-        irq_enable_q <= hwdata[2:0];
-      end
+    end else if (write_irq_enable) begin
+      irq_enable_q <= hwdata[2:0];
     end
   end
 
-  // The gates also open while hresetn is held, so their flops see a clock edge in reset.
+  // staged settings, read by the snapshot: cleared through the bus-reset sample
+  always_ff @(posedge hclk) begin
+    if (bus_clear) begin
+      enable_q <= 1'b0;
+      map_bank_q <= 1'b0;
+    end else if (write_ctrl) begin
+      enable_q <= hwdata[0];
+      map_bank_q <= hwdata[1];
+    end
+  end
+
+  // The gates also open while the bus-reset sample clears, so their flops see a clock edge in reset.
   clock_gate u_frame_size_gate (
     .clk     (hclk),
-    .enable  (write_frame_size | !hresetn),
+    .enable  (write_frame_size | bus_clear),
     .scan_en (scan_en),
     .gclk    (frame_size_clk)
   );
 
-  always_ff @(posedge frame_size_clk or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge frame_size_clk) begin
+    if (bus_clear) begin
       width_q <= RESET_WIDTH;
       height_q <= RESET_HEIGHT;
     end else begin
@@ -318,13 +346,13 @@ module ahb_regs (
 
   clock_gate u_tile_gate (
     .clk     (hclk),
-    .enable  (write_tile | !hresetn),
+    .enable  (write_tile | bus_clear),
     .scan_en (scan_en),
     .gclk    (tile_clk)
   );
 
-  always_ff @(posedge tile_clk or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge tile_clk) begin
+    if (bus_clear) begin
       tile_q <= RESET_TILE;
     end else begin
       tile_q <= hwdata[7:0];
@@ -333,13 +361,13 @@ module ahb_regs (
 
   clock_gate u_limit_gate (
     .clk     (hclk),
-    .enable  (write_limit | !hresetn),
+    .enable  (write_limit | bus_clear),
     .scan_en (scan_en),
     .gclk    (limit_clk)
   );
 
-  always_ff @(posedge limit_clk or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge limit_clk) begin
+    if (bus_clear) begin
       noise_shift_q <= '0;
     end else begin
       noise_shift_q <= hwdata[3:0];
@@ -351,15 +379,15 @@ module ahb_regs (
 
     clock_gate u_gain_gate (
       .clk     (hclk),
-      .enable  (write_gain[word] | !hresetn),
+      .enable  (write_gain[word] | bus_clear),
       .scan_en (scan_en),
       .gclk    (gain_clk[word])
     );
 
     logic [31:0] gain_word_q;
 
-    always_ff @(posedge gain_clk[word] or negedge hresetn) begin
-      if (!hresetn) begin
+    always_ff @(posedge gain_clk[word]) begin
+      if (bus_clear) begin
         gain_word_q <= RESET_GAIN;
       end else begin
         gain_word_q <= hwdata;
@@ -405,12 +433,19 @@ module ahb_regs (
   );
 
   // commit request, hclk half
-  // A pixel reset sets the request, so the load at e3 runs as an ordinary commit.
-  assign pending = commit_request_q | commit_ack_seen;
-  assign commit_accept = write_commit & hwdata[0] & !pending;
+  // A pixel reset sets the request, so the load at e3 runs as an ordinary commit. The request
+  // takes the pixel reset from a register that samples its hclk copy, and the acknowledge's
+  // synchronizer has no reset, so pending, the request and the snapshot change only at hclk edges:
+  // a COMMIT that ends as either reset is asserted is taken whole or refused.
+  always_ff @(posedge hclk) begin
+    pix_reset_seen_q <= !pix_rst_in_hclk_n;
+  end
 
-  always_ff @(posedge hclk or negedge pix_rst_in_hclk_n) begin
-    if (!pix_rst_in_hclk_n) begin
+  assign pending = commit_request_q | commit_ack_seen | pix_reset_seen_q;
+  assign commit_accept = write_commit & hwdata[0] & !pending & !bus_clear;
+
+  always_ff @(posedge hclk) begin
+    if (pix_reset_seen_q) begin
       commit_request_q <= 1'b1;
     end else if (commit_accept) begin
       commit_request_q <= 1'b1;
@@ -421,15 +456,25 @@ module ahb_regs (
 
   bit_sync u_commit_ack_sync (
     .clk   (hclk),
-    .rst_n (pix_rst_in_hclk_n),
+    .rst_n (1'b1),
     .d     (commit_ack_q),
     .q     (commit_ack_seen)
   );
 
   // snapshot
-  // hresetn clears the snapshot only while no load can read it: no commit pending,
-  // or the pixel domain held in reset (its load at e3 then takes the reset values).
-  assign snapshot_clear = !hresetn & (!pending | !pix_rst_in_hclk_n);
+  // hresetn clears the snapshot only while no load can read it: no commit pending, or both resets
+  // held together (the pixel domain's load at e3 then takes the reset values). Both count as held
+  // only when the bus-reset sample and the pixel reset's hclk copy were asserted at the last hclk
+  // edge and still are. An hresetn asserted after the pixel reset's release is sampled no earlier
+  // than the second edge after it, when the copy, released from the second or third edge, has at
+  // most one edge left; the both-resets row asserts hresetn 4 hclk cycles before the release, so
+  // the snapshot is cleared at the fourth edge, before the release. Once set, both_resets_q can
+  // fall only at an edge or with hresetn's synchronous release.
+  always_ff @(posedge hclk) begin
+    both_resets_q <= bus_clear & !pix_rst_in_hclk_n;
+  end
+
+  assign snapshot_clear = bus_clear & (!pending | (both_resets_q & !pix_rst_in_hclk_n));
 
   clock_gate u_snapshot_gate (
     .clk     (hclk),
@@ -569,7 +614,20 @@ module ahb_regs (
   end
 
   // status events
+  // The events are decoded from registers that the pixel reset clears asynchronously. They pass a
+  // register cleared by the same reset before the flags, which hresetn alone resets, so an
+  // assertion of the pixel reset can only withdraw an event, never raise one. The register takes
+  // no event while the flags are held by hresetn, so the same events as at the flags are discarded
+  // after its release.
   assign pixel_event = {event_frame_done, event_frame_error, event_overflow};
+
+  always_ff @(posedge pix_clk or negedge pix_rst_sync_n) begin
+    if (!pix_rst_sync_n) begin
+      pixel_event_q <= '0;
+    end else begin
+      pixel_event_q <= pixel_event & {3{hresetn_in_pix_n}};
+    end
+  end
 
   for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : gen_status
     logic event_flag_q;
@@ -584,7 +642,7 @@ module ahb_regs (
         event_flag_q <= 1'b0;
         request_q <= 1'b0;
       end else begin
-        if (pixel_event[bit_index]) begin
+        if (pixel_event_q[bit_index]) begin
           event_flag_q <= 1'b1;
         end else if (!request_q & !ack_seen) begin
           event_flag_q <= 1'b0;

@@ -507,7 +507,10 @@ module frame_control (
 
       // events
       settings_load <= frame_start;
-      busy <= (running & !starting & (!enable_check | active_enable)) | in_flight != 4'd0 | buffer_level != 6'd0 | output_held;
+      // At a frame start busy keeps its value for the starting clock, so a frame start that ends a
+      // running frame leaves it high; from idle it rises a clock later, once the enable is checked.
+      busy <= (running & (starting ? busy : (!enable_check | active_enable))) | in_flight != 4'd0 | buffer_level != 6'd0
+              | output_held;
     end
   end
 
@@ -524,8 +527,7 @@ module frame_control (
     row_select <= row_select_next;
   end
 
-  // The frame events leave unregistered: behind the pin stage they are found one clock later, and
-  // the status flags that take them then set at the same clock, counted at the pins, as before.
+  // The frame events leave unregistered; the status block registers them before its flags.
   assign event_frame_error = (error_now & !starting) | (error_deferred & active_enable);
   assign event_frame_done = frame_complete;
 

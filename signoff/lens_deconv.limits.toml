@@ -1,6 +1,7 @@
 kind = "block"
 kit = "sky130hd"
-cells = 80000
+# about 40,000 cells, as the requirements give
+cells = 40000
 
 [limits]
 ir_drop_pct = 2.0
