@@ -64,18 +64,19 @@ set_output_delay {*}$bus_outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # scan enable
-# The tester drives scan_en against the shift clocks and lets it settle for 30 ns before the edge
-# that first uses it: an input budget of 10 ns against each clock. The flops of chains 0 to 6 take it
-# against pix_clk and those of chain 7 against hclk; the budget against the other clock would be
-# taken as a crossing and bounded to 12.5 ns, so it is dropped there. The hold check against each
-# clock stays.
+# The tester drives scan_en with an input budget of 10 ns against each shift clock, so it has 30 ns
+# to settle before the next edge. The flops and clock gates of chains 0 to 6 take it against pix_clk
+# and those of chain 7 against hclk, each with its setup and hold check.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$pix_outside -max 10.0 $scan_enable
 set_input_delay {*}$pix_outside -min 0.0 $scan_enable
 set_input_delay {*}$bus_outside -max 10.0 -add_delay $scan_enable
 set_input_delay {*}$bus_outside -min 0.0 -add_delay $scan_enable
-set_false_path -from [get_clocks pix_clk] -through $scan_enable -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks pix_clk]
+# The budget against the other clock would be bounded as a crossing, to 12.5 ns below; scan_en is
+# one tester signal, so it is bounded to the shift period there instead. Hold between the clocks is
+# dropped below, as for every crossing.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pix_clk] -through $scan_enable -to [get_clocks hclk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -through $scan_enable -to [get_clocks pix_clk]
 
 # resets
 # pix_rst_n comes from the chip's reset controller with no timing to either clock. In shift mode
