@@ -13,7 +13,7 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) BASIS_COUNT=$(BASIS_COUNT)
 
-.PHONY: all tech synth basis-counts floorplan place place-reports picture picture-routed cts clock-report route eco final gds-merge-check eco-check signoff clock-slew clock-slew-fault \
+.PHONY: all tech synth basis-counts floorplan place place-reports picture picture-routed cts clock-report route eco final gds-merge-check eco-check signoff clock-slew clock-slew-fault scan-en-timing scan-en-timing-fault \
 	flow-figures flow-check floorplan-check floorplan-check-fault pin-stage-check ci-flow ci clean-flow
 
 all: place
@@ -150,7 +150,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	signoff run signoff/lens_deconv.toml -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in eco-check scan-sim fourstate clock-slew flow-figures floorplan-check pin-stage-check views; do \
+	for check in eco-check scan-sim fourstate clock-slew scan-en-timing flow-figures floorplan-check pin-stage-check views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -164,6 +164,16 @@ clock-slew-fault:
 	if scripts/clock_slew.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics $(REPORTS)/clock_slew_fault 0.3; then \
 		echo "clock-slew-fault: passed at 0.3 ns"; exit 1; fi
 	echo "clock-slew-fault: failed at 0.3 ns as expected"
+
+# setup and hold from scan_en to every scan enable pin in shift mode, each corner, on sign-off's parasitics
+scan-en-timing:
+	scripts/scan_en_timing.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics $(REPORTS)/scan_en
+
+# functional mode holds scan_en by case analysis, so no path is timed: the check must fail
+scan-en-timing-fault:
+	if scripts/scan_en_timing.sh $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics $(REPORTS)/scan_en_fault \
+		constraints/func.sdc; then echo "scan-en-timing-fault: passed in func mode"; exit 1; fi
+	echo "scan-en-timing-fault: failed in func mode as expected"
 
 # clock arrival and clock pin transition after the tree, placement parasitics
 CLOCK_REPORT = TECH_DIR=$(TECH) CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_SDC=constraints/func.sdc \

@@ -64,3 +64,5 @@ source $::env(FLOW_DIR)/pin_stage.tcl
 
 # cells added by port buffering join the supplies
 global_connect
+
+source [file join [file dirname [info script]] scan_enable_tree.tcl]

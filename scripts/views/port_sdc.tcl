@@ -72,6 +72,7 @@ proc at_mean_arrival {clock} {
 proc port_delay {command sign words} {
     set clock ""
     set side ""
+    set add {}
     set rest {}
     set values {}
     for {set i 0} {$i < [llength $words]} {incr i} {
@@ -80,6 +81,7 @@ proc port_delay {command sign words} {
             -clock { set clock [lindex $words [incr i]] }
             -from_mean { set reference [lindex $words [incr i]] }
             -max - -min { set side [string range $word 1 end] }
+            -add_delay { set add -add_delay }
             default { lappend rest $word }
         }
     }
@@ -90,7 +92,7 @@ proc port_delay {command sign words} {
     if {[info exists reference]} {
         set value [format %.3f [expr {$value + $sign * [dict get $::mean($side) $reference]}]]
     }
-    emit [list $command -clock [get_clocks $clock] -$side $value $ports]
+    emit [list $command -clock [get_clocks $clock] -$side $value {*}$add $ports]
 }
 
 proc set_input_delay {args} {
