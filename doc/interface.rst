@@ -131,7 +131,7 @@ Pixel input
 
 The input is valid-only and line-locked to the sensor: the block cannot stall it. A pixel is sampled at each ``pix_clk`` edge at which ``pix_in_valid`` is high. ``pix_in_frame_start`` and ``pix_in_line_start`` are read only with ``pix_in_valid``. The first pixel of a frame has ``pix_in_frame_start`` high, which also counts as a line start, and the first pixel of every later line has ``pix_in_line_start`` high.
 
-A line is ``W`` pixels on consecutive clocks. Lines must be at least 64 clocks apart (from the last pixel of one to the first of the next), and a frame's last line must be followed by at least ``3 (W + 64)`` clocks before the next frame start. The sensor timing of 1600 clocks a line and 833 lines a frame leaves 320 and 33 x 1600 clocks. The outcome of inputs that break these rules is given in the plan under frame errors and recovery.
+A line is ``W`` pixels on consecutive clocks. Lines must be at least 64 clocks apart, counted between the edges that sample the last pixel of one and the first pixel of the next (63 clocks without valid). The next frame start must follow a frame's last pixel by at least ``3 (W + 64)`` clocks, counted in the same way. Frames at exactly these spacings are processed normally. The sensor timing of 1600 clocks a line and 833 lines a frame gives 321 and 33 x 1600 + 321 clocks. The outcome of inputs that break these rules is given in the plan under frame errors and recovery.
 
 Pixel output
 ------------
@@ -144,12 +144,12 @@ The output register is fed through a 32-entry elastic buffer that falls through 
 * a produced pixel that is not taken by the output register enters the buffer if it has room, or if the output register transfers at the same edge (the buffer is then full both before and after);
 * otherwise the produced pixel is dropped and the overflow event is raised.
 
-The end-of-frame lines are paced by the buffer and are never dropped. The pixels of normal lines and the end-of-line columns are produced at a fixed time after their input (lens_deconv plan, section Latency), so ready held low for more than 32 clocks within a line loses pixels: exactly one for a drop of 33 clocks.
+The end-of-frame lines are paced by the buffer and are never dropped. The pixels of normal lines and the end-of-line columns are produced at a fixed time after their input (lens_deconv plan, section Latency), so ready held low for more than 32 clocks within a line can lose pixels. A drop of 33 clocks that starts while the output register holds a pixel loses exactly one.
 
 AHB-Lite slave
 --------------
 
-The slave decodes ``haddr[11:0]``. A transfer is taken in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Every access is 32-bit and word-aligned: ``hsize`` other than 2, ``haddr[1:0]`` other than 0 or an unmapped address gets the two-cycle ERROR response (``hreadyout`` low with ``hresp`` high, then both high) and changes nothing. ``hrdata`` is 0 except in the last cycle of a read's data phase.
+The slave decodes ``haddr[11:0]``. A transfer is taken in an address phase with ``hsel``, ``hready`` and ``htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Every access is 32-bit and word-aligned: ``hsize`` other than 2, ``haddr[1:0]`` other than 0 or an unmapped address gets the two-cycle ERROR response (``hreadyout`` low with ``hresp`` high, then both high) and changes nothing. ``hrdata`` is 0 except in the last cycle of a read's data phase with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +167,7 @@ The slave decodes ``haddr[11:0]``. A transfer is taken in an address phase with 
    * - COEF read whose address phase meets the data phase of a COEF write
      - 2, returns the data just written when the word is the same
 
-Writes to read-only fields are ignored with OKAY. The first transfer after ``hresetn`` is released is taken (lens_deconv plan, section Resets).
+A transfer with an ERROR response counts as no access for the wait states of the next. Writes to read-only fields are ignored with OKAY. The first transfer after ``hresetn`` is released is taken (lens_deconv plan, section Resets).
 
 Registers
 ---------
@@ -313,6 +313,8 @@ Addresses 0x01C, 0x034 to 0x3FC and 0x800 to 0xFFC are unmapped. Fields not list
 
 Staged registers read back what was written. They reach the processing only through COMMIT, at the next accepted frame start.
 
+A read samples STATUS and COMMIT at the ``hclk`` edge that ends its address phase, or at the next edge when it has a wait state. BUSY follows the pixel domain within three ``pix_clk`` and three ``hclk`` cycles. A frame start that ends a running frame keeps BUSY high when the settings that it loads enable the block. BUSY reads 0 when sampled at the first two ``hclk`` edges after ``hresetn`` is released, because its synchronizer is reset with the registers.
+
 Collisions and ordering
 -----------------------
 
@@ -346,7 +348,11 @@ Collisions and ordering
    * - COMMIT in the first ``hclk`` cycles after ``pix_rst_n`` release
      - refused until the reset's own load is acknowledged (PENDING reads 1), then taken
    * - ``hresetn`` alone while a commit is pending
-     - the commit stays pending and loads at the next frame start; the snapshot is not cleared until then
+     - the commit stays pending and loads at the next frame start. While ``hresetn`` is held and no commit is pending, the snapshot takes the reset values. A commit pending at the reset therefore keeps its settings in the snapshot, unless ``hresetn`` is still held when it completes, and a later pixel reset loads them again
+   * - ``hresetn`` during a COMMIT write's data phase
+     - the COMMIT is either taken, with the staged settings that the reset has not yet cleared, or refused. It is taken when its data phase ends at the first or second ``hclk`` edge after ``hresetn`` falls, which is the case whenever ``hresetn`` falls within the data phase, and refused when it ends at the fourth edge or later. At the third edge it is refused, unless the fall met the first edge, when it may be either. PENDING and the snapshot agree in every case
+   * - ``pix_rst_n`` during a COMMIT write's data phase
+     - the COMMIT is taken, and the reset's own load at ``e3`` loads its settings. A COMMIT whose address phase ends after ``pix_rst_n`` is asserted is refused, unless the assertion meets that edge, when it may be taken. PENDING and the snapshot agree in every case
    * - ``hresetn`` during a COEF write's data phase
      - the write completes at its own address or is cancelled; no other word changes
 
