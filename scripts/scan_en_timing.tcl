@@ -8,7 +8,7 @@ foreach library $::env(TIMING_LIBS) {
     read_liberty $library
 }
 read_db $::env(TIMING_ODB)
-set ::clock_tree_built 1
+set ::clock_tree_built [info exists ::env(TIMING_SPEF)]
 read_sdc $::env(TIMING_SDC)
 if {[info exists ::env(TIMING_SPEF)]} {
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(TIMING_SPEF)] 1]
