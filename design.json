@@ -33,8 +33,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=ready", "+test=errors", "+test=resets",
-                 "+test=ahb", "+test=map", "+test=crossing", "+test=random +seed=2", "+test=random +seed=3",
-                 "+test=random +seed=4", "+test=random +seed=5"]
+                 "+test=ahb", "+test=map,crossing", "+test=random +seed=2", "+test=random +seed=3",
+                 "+test=random +seed=4", "+test=random +seed=5", "+test=busy,reset_release,commit_reset"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/lens_deconv_model_pkg.sv",

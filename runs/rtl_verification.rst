@@ -273,3 +273,72 @@ The model is two-state and starts from zero, and the RTL's assertions are not co
 written only to the idle bank or to plain storage, scan and ``test_mode`` stay at 0, and a COMMIT
 while the two PENDING bits differ is masked, so the refusal itself is not compared. The comparison
 is with c0466e2, so any later change at the pins will also fail it until the base commit moves.
+
+Bench tests for BUSY, hresetn after a pixel reset and hresetn on a COMMIT
+-------------------------------------------------------------------------
+
+Three tests were added to the bench for the RTL changes of commits 3a3f6e3 and 0d229b9. Each was run
+on the RTL of commit 275bec6, from before those changes, and on the RTL at HEAD, with the bench built
+by the same Verilator command as sign-off's (the bench's own .cmd files, with rtl/ taken from
+``git archive 275bec6 rtl``).
+
+``busy`` loads FRAME_SIZE 24 x 8, TILE 16 and ENABLE 1 by a frame start, then sends a frame start,
+pixels 1 to 9 of line 0 and a second frame start on the next edge, and reads STATUS in every
+``hclk`` cycle until the second frame has left. BUSY must read 1 from 12 edges after the first frame
+start until the last pixel has left, and 0 from 12 edges after that. The case is repeated at five
+phases of ``hclk``, and again with the second frame start in the line blanking after line 4, once
+the output has drained. ``reset_release`` commits 64 x 16, TILE 32, GAIN0 0x11223344, LIMIT 7 and
+ENABLE 1, holds ``pix_rst_n`` low for 200 ns and asserts ``hresetn`` alone 0 to 80 ns after the
+release in 1 ns steps, for 6 ``hclk`` edges. Each following 64 x 16 frame is checked against the
+model with the committed settings. Two more cases assert ``hresetn`` 81 and 100 ns before the
+release and must load the reset values. ``commit_reset`` asserts ``hresetn`` in the same time step
+as, 1 ps before and 0.3 ns before the edge that ends the address phase of a COMMIT write, the edge
+that ends its data phase and the edge after it. A COMMIT that PENDING shows as taken must load the
+settings staged before the reset (24 x 8, map bank 1, new gains) at the next frame start, and a
+refused one must leave the snapshot at its reset values, which a pixel reset then loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - RTL of 275bec6
+     - RTL at HEAD
+   * - ``busy``
+     - fail, 5 errors: ``BUSY reads 0 at pix_clk edge 569, 17 edges after the first frame start``
+     - pass, 0.45 s
+   * - ``reset_release``
+     - fail: ``[hresetn 0 ns after the pixel reset is released] pixel (0, 0) of frame 2 not presented at cycle 3500``
+     - pass, 3.97 s
+   * - ``commit_reset``
+     - fail: ``[hresetn 0.000 ns before the COMMIT data phase edge] pixel (0, 0) of frame 8 not presented at cycle 13015``
+     - pass, 0.43 s, 7 COMMITs taken and 2 refused
+
+On the old RTL the failing ``busy`` reads are 7 edges after the second frame start, at every phase.
+The frame start in the line blanking did not fail there, so only the first case separates the two
+RTL versions. In ``commit_reset`` the failing case is the same-step assertion at the edge that ends
+the data phase. Under Verilator's scheduling the old request flop still saw the write decode from
+before the reset, while the snapshot took the reset values, so the committed frame was not
+processed. Assertions 1 ps or 0.3 ns before an edge clear the old decode first and give a
+consistent refusal, so they do not separate the two versions in a zero-delay simulation.
+
+``signoff run signoff/lens_deconv.toml --only design,bench -j 4`` on the RTL at HEAD with these
+changes passed, and the twelve runs took 23.5 s of simulation together (11.4 s before, on a less
+loaded host)::
+
+   PASS  design       14 of 14 items passed, 17 s
+   PASS  bench        16 of 16 items passed, 155 s
+
+Sign-off allows at most twelve bench runs (``fail bench/runs: 15 runs (at most 12)`` from the design
+check with the three tests as separate entries). A run may therefore take several tests separated
+by commas, each after a reset of both domains, and design.json runs ``map`` and ``crossing`` as one
+entry and the three new tests as another. Every earlier test still runs with its own checks.
+
+The model now takes the blanking as the interface manual counts it, between sampling edges. A line
+start 64 edges after the last pixel of a line and a frame start ``3 (W + 64)`` edges after the last
+pixel of a frame are legal. Before, the model required one more edge in both cases. The bench's
+stimulus was not changed, so its frames still leave one edge more than the minimum, and the random
+test's count of frames at the minimum blanking now reads 0.
+
+Not done: no setup-window checker on the registers inside ``ahb_regs``, because the bench may not
+reach inside the design and the netlists used by gate simulation do not keep those names. No check
+of the frame events against an asynchronous pixel reset was added.

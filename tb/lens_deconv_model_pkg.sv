@@ -364,9 +364,10 @@ package lens_deconv_model_pkg;
     endfunction
 
     // the frame is complete once its end-of-frame lines can have been issued
+    // Blanking is counted between sampling edges, so a frame start 3 (W + 64) edges after the last pixel is legal.
     function void settle(longint cycle);
       if (running && !complete && line == frame.height - 1 && column == frame.width
-          && cycle >= last_line_end + 1 + 3 * (frame.width + 64))
+          && cycle >= last_line_end + 3 * (frame.width + 64))
         complete = 1;
     endfunction
 
@@ -424,7 +425,7 @@ package lens_deconv_model_pkg;
           return;
         end
         if (!active.legal()) note_ambiguity({"illegal settings: ", active.describe()});
-        if (running && complete && cycle - last_line_end - 1 == 3 * (frame.width + 64)) minimum_gaps++;
+        if (running && complete && cycle - last_line_end == 3 * (frame.width + 64)) minimum_gaps++;
         end_frame(cycle);
         frame_settings = active.copy();
         frame = new(frame_settings.width, frame_settings.height);
@@ -454,7 +455,7 @@ package lens_deconv_model_pkg;
           end
           return;
         end
-        if (cycle - last_line_end - 1 < 64) note_ambiguity($sformatf("line blanking under 64 clocks at cycle %0d", cycle));
+        if (cycle - last_line_end < 64) note_ambiguity($sformatf("lines closer than 64 edges at cycle %0d", cycle));
         line++;
         column = 0;
         extra_line = 0;

@@ -95,9 +95,16 @@ module lens_deconv_tb;
   end
 
   // a nudge delays one hclk cycle to move its phase against pix_clk
+  // An armed bus reset falls in the same step as the next rising edge, before it.
+  bit bus_reset_at_edge = 0;
+
   initial begin
     forever begin
       #(hclk_half);
+      if (bus_reset_at_edge) begin
+        hresetn = 0;
+        bus_reset_at_edge = 0;
+      end
       hclk = 1;
       #(hclk_half);
       hclk = 0;
@@ -2160,6 +2167,232 @@ module lens_deconv_tb;
     if (met == 0 || later == 0) fail("the STATUS clear sweep missed the edge at which the bit is set");
   endtask
 
+  // STATUS read at every hclk cycle across a frame start that ends a running frame
+  // BUSY may drop for a single pix_clk cycle, which a read sees only at some phases of hclk, so each
+  // case is run at five phases. Reads are skipped only for the rise from idle and for the fall.
+  task automatic test_busy();
+    lens_settings settings = make_settings(24, 8, 16, 0);
+    lens_frame first;
+    lens_frame second;
+    ahb_result_t result;
+    int ids[$];
+    bit busy[$];
+    longint read_edge[$];
+    longint start_edge;
+    longint drained_edge;
+    int lead = 16;
+    int reads;
+    int low_reads;
+    bit fallen;
+
+    phase = "BUSY setup";
+    random_gains(settings);
+    random_map(100);
+    configure(settings);
+
+    for (int restart = 0; restart < 2; restart++)
+      for (int round = 0; round < 5; round++) begin
+        string place = restart == 0 ? "after pixel 9 of line 0" : "in the blanking after line 4";
+        phase = $sformatf("BUSY across a frame start %s, hclk phase %0d", place, round);
+        hclk_nudge = 4.1;
+        repeat (4) @(negedge hclk);
+        first = random_image(24, 8, 1);
+        second = random_image(24, 8, 0);
+        work.delete();
+        idle_beats(lead);
+        build_frame(first, 64, 0, 1);
+        truncate_work(restart == 0 ? lead + 10 : work_line[4] + 24 + 40);
+        build_frame(second, 64, 3 * (24 + 64), 1);
+        reads = (work.size() + 60) * 5 / 8;
+        push_work();
+        ids.delete();
+        busy.delete();
+        read_edge.delete();
+        for (int i = 0; i < reads; i++) ids.push_back(ahb_push(0, ADDR_STATUS, 0));
+        foreach (ids[i]) begin
+          ahb_wait(ids[i], result);
+          busy.push_back(result.rdata[8]);
+          read_edge.push_back(ahb_end_pix[ids[i]]);
+          ahb_end_edge.delete(ids[i]);
+          ahb_end_pix.delete(ids[i]);
+        end
+        drained_edge = last_pixel_edge;
+        wait_drained(phase);
+        if (last_pixel_edge != drained_edge) fail("the second frame was not sent within the reads");
+
+        // rise from idle: pin stage, busy register a clock later, bit_sync and the read register
+        start_edge = work_base + lead;
+        low_reads = 0;
+        fallen = 0;
+        foreach (busy[i]) begin
+          if (read_edge[i] >= start_edge + 12 && read_edge[i] <= drained_edge && !busy[i]) begin
+            low_reads++;
+            if (low_reads <= 2)
+              fail($sformatf("BUSY reads 0 at pix_clk edge %0d, %0d edges after the first frame start", read_edge[i],
+                             read_edge[i] - start_edge));
+          end
+          if (read_edge[i] > drained_edge && !busy[i]) fallen = 1;
+          if (read_edge[i] >= drained_edge + 12 && busy[i])
+            fail($sformatf("BUSY reads 1 %0d edges after the last pixel left", read_edge[i] - drained_edge));
+          if (fallen && busy[i]) fail("BUSY rose again after it fell");
+        end
+        if (!fallen) fail("BUSY never fell");
+        check_status(phase, 0, 1, 1, 0);
+      end
+  endtask
+
+  // a bus reset and a pixel reset that end 'bus_delay' ns apart (negative when hresetn falls first)
+  task automatic staggered_resets(real bus_delay, bit snapshot_clears);
+    @(posedge pix_clk);
+    #1;
+    pix_rst_n = 0;
+    flush_stim();
+    status_known = 0;
+    fork
+      begin
+        #(200.0);
+        pix_rst_n = 1;
+      end
+      begin
+        #(200.0 + bus_delay);
+        hresetn = 0;
+        bus_quiet_until = 64'h3FFF_FFFF_FFFF_FFFF;
+        bus_reset_model(snapshot_clears);
+        repeat (5) @(posedge hclk);
+        bus_reset_end();
+      end
+    join
+  endtask
+
+  // hresetn alone, asserted in the first hclk cycles after a pixel reset is released
+  // The pixel reset's own load is a pending commit, so the snapshot must keep the committed settings
+  // through the bus reset, gains included. Asserted 4 hclk cycles before the release it is both resets.
+  task automatic test_reset_release();
+    lens_settings settings = make_settings(64, 16, 32, 0);
+    real bus_delays[$];
+
+    phase = "reset release setup";
+    settings.noise_shift = 7;
+    for (int i = 0; i < 4; i++) settings.gain[i] = 'h44 - 'h11 * i;
+    random_map(100);
+    for (int d = 0; d <= 80; d++) bus_delays.push_back(real'(d));
+    bus_delays.push_back(-81.0);
+    bus_delays.push_back(-100.0);
+
+    foreach (bus_delays[n]) begin
+      bit both = bus_delays[n] < 0.0;
+      phase = "reload after both resets";
+      if (n == 0 || bus_delays[n - 1] < 0.0) begin
+        configure(settings);
+        run_frame(random_image(64, 16, 1), 64, 3 * (64 + 64), phase);
+        check_status(phase, 0, 0, 1, 0);
+      end
+      phase = $sformatf("hresetn %0.0f ns after the pixel reset is released", bus_delays[n]);
+      reg_check(ADDR_COMMIT, 32'h0, phase);
+      staggered_resets(bus_delays[n], both);
+      wait_not_pending(phase);
+      reg_check(ADDR_CTRL, 32'h0, phase);
+      reg_check(ADDR_GAIN, 32'h8080_8080, phase);
+      run_frame(random_image(64, 16, 1), 64, 3 * (64 + 64), phase);
+      check_status(phase, 0, 0, both ? 0 : 1, 0);
+    end
+  endtask
+
+  // hresetn asserted on the hclk edges of a COMMIT write, in the same step as the edge or just before it
+  // Zero-delay simulation of an earlier assertion clears the bus flops before the edge, so only the
+  // same-step case lets flops that hresetn does not reset see the bus flops' values from before the
+  // reset. The commit must then be taken with the settings staged before the reset or refused.
+  task automatic test_commit_reset();
+    lens_settings current = make_settings(32, 8, 16, 0);
+    lens_settings next = make_settings(24, 8, 16, 0);
+    real leads[3] = '{0.0, 0.001, 0.3};
+    ahb_result_t result;
+    logic [31:0] data;
+    int id;
+    int taken = 0;
+    int refused = 0;
+
+    phase = "COMMIT under hresetn setup";
+    random_map(100);
+    for (int i = 0; i < 16; i++) begin
+      current.gain[i] = 60 + 4 * i;
+      next.gain[i] = 250 - 9 * i;
+    end
+    next.noise_shift = 2;
+    next.map_bank = 1;
+    write_map_bank(0, map_words);
+    random_map(120);
+    write_map_bank(1, map_words);
+    write_settings(current);
+    commit_settings();
+    run_frame(random_image(32, 8, 1), 64, 3 * (32 + 64), phase);
+    check_status(phase, 0, 0, 1, 0);
+
+    for (int target = -1; target <= 1; target++)
+      foreach (leads[n]) begin
+        string edge_name = target < 0 ? "COMMIT address phase edge" : "COMMIT data phase edge";
+        if (target > 0) edge_name = "edge after the COMMIT";
+        phase = $sformatf("hresetn %0.3f ns before the %s", leads[n], edge_name);
+        write_settings(next);
+        id = ahb_push(1, ADDR_COMMIT, 32'h1);
+        // the master may already have taken the item at this negedge
+        #0.5;
+        while (!(ap_valid && ap.id == id)) begin
+          @(negedge hclk);
+          #0.5;
+        end
+        if (target >= 0) begin
+          @(negedge hclk);
+          #0.5;
+        end
+        if (target > 0) begin
+          @(negedge hclk);
+          #0.5;
+        end
+        if (leads[n] == 0.0) begin
+          bus_reset_at_edge = 1;
+          @(posedge hclk);
+        end else begin
+          #(hclk_half - 0.5 - leads[n]);
+          hresetn = 0;
+        end
+        bus_quiet_until = 64'h3FFF_FFFF_FFFF_FFFF;
+        repeat (5) @(posedge hclk);
+        bus_reset_end();
+        ahb_wait(id, result);
+        repeat (2) @(negedge hclk);
+        reg_read(ADDR_COMMIT, data);
+
+        // a taken commit loads the next frame start, a refused one leaves the snapshot at reset values
+        if (data[0]) begin
+          taken++;
+          bus_reset_model(0);
+          seq.commit(next, pix_edge);
+          run_frame(random_image(24, 8, 1), 64, 3 * (24 + 64), {phase, ", taken"});
+          wait_not_pending(phase);
+          check_status({phase, ", taken"}, 0, 0, 1, 0);
+          write_settings(current);
+          commit_settings();
+          run_frame(random_image(32, 8, 1), 64, 3 * (32 + 64), phase);
+          check_status(phase, 0, 0, 1, 0);
+        end else begin
+          refused++;
+          bus_reset_model(1);
+          run_frame(random_image(32, 8, 1), 64, 3 * (32 + 64), {phase, ", refused"});
+          check_status({phase, ", refused"}, 0, 0, 1, 0);
+          pixel_reset_pulse();
+          wait_not_pending(phase);
+          run_frame(random_image(32, 8, 2), 64, 3 * (32 + 64), {phase, ", refused, after a pixel reset"});
+          check_status({phase, ", refused, after a pixel reset"}, 0, 0, 0, 0);
+          write_settings(current);
+          commit_settings();
+          run_frame(random_image(32, 8, 1), 64, 3 * (32 + 64), phase);
+          check_status(phase, 0, 0, 1, 0);
+        end
+      end
+    $display("COMMIT under hresetn: %0d taken, %0d refused", taken, refused);
+  endtask
+
   task automatic start_run();
     full_reset();
     repeat (3) @(negedge pix_clk);
@@ -2185,14 +2418,35 @@ module lens_deconv_tb;
 
   initial begin
     int seed;
+    string tests[$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("errors_shown=%d", errors_shown)) errors_shown = 40;
     void'($urandom(seed));
     #1;
     if (check_tables() != 0) fail("lens tables disagree with the plan");
-    start_run();
-    case (test_name)
+    // a run may take several tests, separated by commas, each after a fresh reset of both domains
+    split_tests(test_name, tests);
+    foreach (tests[n]) begin
+      test_name = tests[n];
+      start_run();
+      run_test(test_name);
+    end
+    finish_run();
+  end
+
+  function automatic void split_tests(string list, ref string names[$]);
+    int from = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "random": test_random(12);
       "ready": test_ready();
@@ -2201,9 +2455,11 @@ module lens_deconv_tb;
       "ahb": test_ahb();
       "map": test_map();
       "crossing": test_crossing();
-      default: fail({"unknown test ", test_name});
+      "busy": test_busy();
+      "reset_release": test_reset_release();
+      "commit_reset": test_commit_reset();
+      default: fail({"unknown test ", name});
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
