@@ -9,7 +9,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # mode
 # Shift mode holds test_mode on, which bypasses the reset synchronizers. The tester holds test_mode
-# through the whole test, so it is a constant here. scan_en is timed from its port (below), to every
+# through the whole test, so it is a constant here. scan_en is bounded from its port (below) to every
 # scan flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -64,19 +64,17 @@ set_output_delay {*}$bus_outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # scan enable
-# The tester drives scan_en with an input budget of 10 ns against each shift clock, so it has 30 ns
-# to settle before the next edge. The flops and clock gates of chains 0 to 6 take it against pix_clk
-# and those of chain 7 against hclk, each with its setup and hold check.
-set scan_enable [get_ports scan_en]
-set_input_delay {*}$pix_outside -max 10.0 $scan_enable
-set_input_delay {*}$pix_outside -min 0.0 $scan_enable
-set_input_delay {*}$bus_outside -max 10.0 -add_delay $scan_enable
-set_input_delay {*}$bus_outside -min 0.0 -add_delay $scan_enable
-# The budget against the other clock would be bounded as a crossing, to 12.5 ns below; scan_en is
-# one tester signal, so it is bounded to the shift period there instead. Hold between the clocks is
-# dropped below, as for every crossing.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pix_clk] -through $scan_enable -to [get_clocks hclk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -through $scan_enable -to [get_clocks pix_clk]
+# The tester holds scan_en through each shift and each capture and changes it between them, 8 to
+# 10 ns after an edge of the shift clocks (integration manual, Test). Its distribution from the port
+# to every scan flop and clock gate is bounded here to 12.5 ns, so it settles by 22.5 ns after that
+# edge, before the next one at 40 ns. It is bounded by its own delay, as the resets are: timed
+# against the clocks as a port input, it would make each of its 5,315 scan flops and clock gates a
+# port register, held to within 1.2 ns of the mean clock arrival, which the registers behind the
+# line buffer's capture gates are not (run 20: up to 3.0 ns after it at ss). Its hold check is
+# dropped: the clocks reach every flop within 8 ns of the edge at ss, before scan_en, whose window
+# the project's own check times at each corner with the clocks' arrivals (make scan-en-timing).
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # resets
 # pix_rst_n comes from the chip's reset controller with no timing to either clock. In shift mode

@@ -213,6 +213,71 @@ balance_read_clocks 0.2 14
 # the delay buffers' own pins
 repair_clock_pins 0.17 2 delay_pin_buffer
 
+# port registers at the far end of a branch
+# The tree builder clusters pix_clk's sinks, most of which lie in the east half, and hung the pixel
+# input registers at the west edge on a branch that runs from the root east and back west through
+# seven long-wire buffers (run 20). The balancing above moves a late register up past a clock
+# buffer only, and the pin buffers that follow it add a stage: run 20's tree step ended with 15 of
+# those registers 0.40 to 1.27 ns after the mean at the slow corner, and sign-off measured up to
+# 0.91 ns against its 0.5 ns. Each port register still over the tolerance here is taken off the
+# tree and driven from the clock's trunk at the root buffer, by a clkbuf_4 beside its group of
+# registers; the balancing then delays each group, a buffer a round, down to the mean, as it
+# delays the early port registers of the east.
+proc retap_late_registers {clock instances tolerance reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    # the root buffer beside the clock pin (flow/cts_post.tcl) and its trunk net
+    set roots [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $roots] != 1} {
+        utl::error FLW 1010 "$clock: the port drives [llength $roots] cells, not one root buffer"
+    }
+    set root [lindex $roots 0]
+    set trunk [[[lindex $roots 0] findITerm X] getNet]
+    lassign [$root getLocation] root_x root_y
+    set late {}
+    set far 0
+    dict for {pin offset} [register_offsets $clock $instances] {
+        if {$offset <= $tolerance} continue
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        if {abs($x - $root_x) + abs($y - $root_y) > $reach * $dbu} {
+            incr far
+            continue
+        }
+        lappend late $pin
+    }
+    if {$far} {
+        utl::warn FLW 1008 "$clock: $far port registers over +$tolerance ns of the mean lie over $reach um from the root"
+    }
+    set index 0
+    foreach pins [pin_groups $late] {
+        set centre [pin_centre $pins]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] ${clock}_port_tap_$index]
+        $inst setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${clock}_port_tapped_$index]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $trunk
+        [$inst findITerm X] connect $net
+        foreach pin $pins {
+            disconnect_pin [get_nets -of_objects $pin] $pin
+            connect_pin [get_nets ${clock}_port_tapped_$index] $pin
+        }
+        incr index
+    }
+    global_connect
+    estimate_parasitics -placement
+    utl::info FLW 1009 "$clock: [llength $late] port registers over +$tolerance ns of the mean driven from the trunk by $index buffers"
+    return [llength $late]
+}
+
+# Registers within 600 um of the root buffer are taken; a late port register elsewhere is reported.
+set pix_ports [port_registers [get_ports {pix_in_* pix_out_* scan_in* scan_out*}]]
+if {[retap_late_registers pix_clk $pix_ports 0.15 600]} {
+    balance_registers pix_clk $pix_ports 0.15 45 0
+}
+
 # clock fanout
 # The buffers beside the gates hang on the tree's fourth level, which then drives up to 23 loads.
 # The eastern half of the loads of such a net moves to a buffer of its own.

@@ -142,6 +142,55 @@ foreach net $long_nets {
     incr repeaters
 }
 utl::info FLW 998 "[llength $long_nets] nets over nine tenths of the slew limit, $repeaters repeaters on their routes"
+
+# Repeaters on clock nets whose routed wire sets the transition
+# No stage before this one sees a clock net's routed wire. Run 20's routed layout put the five loads
+# of one leaf net of the line buffer's second capture gate, and its driver, at 0.52 to 0.54 ns at ss
+# against the specification's 0.5 ns, where placement parasitics had read 0.285 ns: a clkbuf_16
+# with loads 275 and 520 um away. Each clock net with a pin over nine tenths of the limit as
+# extracted gets a clkbuf_16 where its route has half of the resistance to its farthest load, and
+# the loads beyond that point move behind it. The timing repair below sees the new latencies.
+set clock_limit [expr {0.9 * $::env(CLOCK_TRANSITION_LIMIT)}]
+set clock_nets [dict create]
+foreach item [clock_pins_over $block $clock_limit] {
+    lassign $item name slew
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && ![dict exists $clock_nets [$net getName]]} {
+        dict set clock_nets [$net getName] [list $net $slew]
+    }
+}
+set clock_repeaters 0
+dict for {name item} $clock_nets {
+    lassign $item net slew
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1 || [llength $loads] == 0} {
+        utl::warn FLW 1005 "$name: clock net at [format %.3f $slew] ns with [llength $drivers] drivers, no repeater"
+        continue
+    }
+    set half [wire_half_point $net [lindex $drivers 0] $loads $ohm_per_um $dbu 1]
+    if {[llength $half] == 0} {
+        utl::warn FLW 1005 "$name: clock net at [format %.3f $slew] ns with no route from driver to loads, no repeater"
+        continue
+    }
+    lassign $half x y ohm beyond
+    if {[llength $beyond] == 0} {
+        utl::warn FLW 1005 "$name: clock net at [format %.3f $slew] ns with no load beyond the half point, no repeater"
+        continue
+    }
+    set load_pins [lmap iterm $beyond {get_pins [pin_name $iterm]}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta::Pin_net [get_pins [pin_name [lindex $drivers 0]]]] \
+        -load_pins $load_pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_repeater_$clock_repeaters -net_name clock_repeater_net_$clock_repeaters
+    set repeated [$block findNet clock_repeater_net_$clock_repeaters]
+    if {$repeated ne "NULL"} { $repeated setSigType CLOCK }
+    utl::info FLW 1006 "$name: clock net at [format %.3f $slew] ns, [format %.0f $ohm] ohm of route, clock_repeater_$clock_repeaters at\
+        ([format %.1f [expr {$x / double($dbu)}]], [format %.1f [expr {$y / double($dbu)}]]) drives [llength $beyond] of [llength $loads] loads"
+    incr clock_repeaters
+}
+utl::info FLW 1007 "[dict size $clock_nets] clock nets over nine tenths of the clock transition limit, $clock_repeaters repeaters on their routes"
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_DRT)
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)

@@ -141,8 +141,10 @@ proc wire_distances {graph source} {
 # For a net with a routed wire: the point {x y} in database units where half of the wire's
 # resistance from the driver towards the farthest load lies, the wire resistance to that load, and
 # the load pins whose own resistance from the driver is over half of it. Empty if the net has no
-# wire, or if its wire does not reach the driver or a load.
-proc wire_half_point {net driver loads ohm_per_um dbu} {
+# wire, or if its wire does not reach the driver or a load. With branch 1, the loads are only those
+# whose route from the driver passes the point, so that a net whose loads lie on both sides of
+# its driver keeps the near side on the driver.
+proc wire_half_point {net driver loads ohm_per_um dbu {branch 0}} {
     set graph [wire_graph $net $ohm_per_um $dbu]
     if {[dict size $graph] == 0} { return {} }
     lassign [$driver getAvgXY] found x y
@@ -171,6 +173,7 @@ proc wire_half_point {net driver loads ohm_per_um dbu} {
         if {$parent eq "" || [lindex [dict get $distances $parent] 0] <= $half} break
         set node $parent
     }
+    set split $node
     lassign [dict get $distances $node] ohm parent
     lassign $node x y
     if {$parent ne ""} {
@@ -184,7 +187,16 @@ proc wire_half_point {net driver loads ohm_per_um dbu} {
     }
     set beyond {}
     dict for {load ohm} $load_ohms {
-        if {$ohm > $half} { lappend beyond $load }
+        if {$ohm <= $half} continue
+        if {$branch} {
+            lassign [$load getAvgXY] found load_x load_y
+            set step [nearest_node $graph $load_x $load_y]
+            while {$step ne "" && $step ne $split} {
+                set step [lindex [dict get $distances $step] 1]
+            }
+            if {$step eq ""} continue
+        }
+        lappend beyond $load
     }
     return [list $x $y $far_ohm $beyond]
 }

@@ -89,11 +89,12 @@ while {[llength $points] > $group_limit} {
     foreach group [split_by_location $points $group_limit] {
         set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]]] / [llength $group])}]
         set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]]] / [llength $group])}]
-        set name "scan_enable_${level}_$index"
-        set buffer [odb::dbInst_create $block $master $name]
+        # the buffer and its net have names of their own: a netlist that gives a net and an
+        # instance one name cannot be read back (run 20's sign-off netlist and parasitics)
+        set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
         [$buffer findITerm X] connect $net
         foreach point $group {
             set load [lindex $point 2]

@@ -42,18 +42,20 @@ if {[catch {
     }
 
     # unconstrained endpoints and other gaps
-    # An asynchronous input has no input delay. It passes if the SDC bounds it with set_max_delay.
-    set sdc_text [read [set channel [open $::env(CHECK_SDC)]]]
-    close $channel
-    set bounded [regexp -all -inline {set_max_delay [^\n]*-from \[get_ports ([^\]]+)\]} $sdc_text]
-    set bounded [lmap {whole port} $bounded {set port}]
+    # An asynchronous input has no input delay. It passes if the SDC bounds it with set_max_delay,
+    # and so do the endpoints that a timed path from it reaches (scripts/bounded_ports.tcl).
+    source [file join [file dirname [info script]] bounded_ports.tcl]
+    set bounded [bounded_ports $::env(CHECK_SDC)]
+    set bounded_ends [bounded_endpoints $bounded]
     foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+        set message [lindex $finding 0]
         set objects [lmap object [lrange $finding 1 end] {
-            expr {[string match *input*set_input_delay* [lindex $finding 0]] && $object in $bounded ? "" : $object}
+            expr {([string match *input*set_input_delay* $message] && $object in $bounded)
+                || ([string match *unconstrained*endpoint* $message] && [dict exists $bounded_ends $object]) ? "" : $object}
         }]
         set objects [lsearch -all -inline -not -exact $objects ""]
         if {[llength $objects] > 0} {
-            fail "[file tail $::env(CHECK_SDC)]: [lindex $finding 0] [lrange $objects 0 4]"
+            fail "[file tail $::env(CHECK_SDC)]: $message [lrange $objects 0 4]"
         }
     }
 

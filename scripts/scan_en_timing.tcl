@@ -2,14 +2,36 @@
 #        TIMING_REPORT=out.txt openroad -exit scripts/scan_en_timing.tcl
 # Setup and hold from scan_en to every scan enable pin (SCE of the scan flops and clock gates), with
 # extracted parasitics on the routed layout (or the set-up's wire RC given as TIMING_RC in place of
-# TIMING_SPEF, before routing). Exits with status 1 on a negative slack, on a scan enable pin that
-# scan_en drives but no timed path reaches, or when no path is found.
+# TIMING_SPEF, before routing), against the tester's window for scan_en: it changes 8 to 10 ns after
+# an edge of the shift clocks at the pins (integration manual, Test). The SDC's own bound on scan_en
+# (set_max_delay from the port, which sign-off times) is left out and the window is set against each
+# clock in its place; each pin is checked against its own clock only. Exits with status 1 on a
+# negative slack, on a scan enable pin that scan_en drives but no timed path reaches, or when no
+# path is found.
+set window_max 10.0
+set window_min 8.0
 foreach library $::env(TIMING_LIBS) {
     read_liberty $library
 }
 read_db $::env(TIMING_ODB)
 set ::clock_tree_built [info exists ::env(TIMING_SPEF)]
-read_sdc $::env(TIMING_SDC)
+set channel [open $::env(TIMING_SDC)]
+set sdc_lines [split [read $channel] "\n"]
+close $channel
+set kept [lsearch -all -inline -not -regexp $sdc_lines {^set_(max_delay|false_path)\s.*-from \[get_ports scan_en\]}]
+set sdc_copy [file rootname $::env(TIMING_REPORT)]_window.sdc
+set channel [open $sdc_copy w]
+puts $channel [join $kept "\n"]
+close $channel
+read_sdc $sdc_copy
+set scan_enable [get_ports scan_en]
+set_input_delay -clock pix_clk -max $window_max $scan_enable
+set_input_delay -clock pix_clk -min $window_min $scan_enable
+set_input_delay -clock hclk -max $window_max -add_delay $scan_enable
+set_input_delay -clock hclk -min $window_min -add_delay $scan_enable
+set_false_path -from [get_clocks pix_clk] -through $scan_enable -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through $scan_enable -to [get_clocks pix_clk]
+puts "scan_en: [expr {[llength $sdc_lines] - [llength $kept]}] lines of its own bound left out of [file tail $::env(TIMING_SDC)]"
 if {[info exists ::env(TIMING_SPEF)]} {
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(TIMING_SPEF)] 1]
     read_spef $::env(TIMING_SPEF)
