@@ -340,5 +340,46 @@ stimulus was not changed, so its frames still leave one edge more than the minim
 test's count of frames at the minimum blanking now reads 0.
 
 Not done: no setup-window checker on the registers inside ``ahb_regs``, because the bench may not
-reach inside the design and the netlists used by gate simulation do not keep those names. No check
-of the frame events against an asynchronous pixel reset was added.
+reach inside the design and the netlists used by gate simulation do not keep those names.
+
+A fourth test, ``event_reset``, checks the status events against an asynchronous pixel reset. It
+runs 64 x 8 frames (TILE 16) that each raise one event: the frame done at the end of the frame, a
+frame error from a frame start 21 edges after the last pixel of line 4, or one overflow from
+``pix_out_ready`` low for 33 clocks. Uncut frames give the edge E at which the event is taken: the
+issue of the last pixel, 14 edges before it transfers, for the frame done, and one edge after the
+model raises a frame error or an overflow. ``pix_rst_n`` is then asserted 1 ps before, in the same
+step as and 1 ps after each edge from E - 3 to E + 3, 63 resets in all. The same-step case is armed in
+the ``pix_clk`` generator, as ``hresetn`` is in the ``hclk`` generator. After each reset STATUS and
+FRAME_COUNT are read. The event's bit must be clear when the reset is asserted before E + 1, set when
+it is asserted after E + 1 and may be either in the same step as E + 1, as the lens_deconv plan
+(section Crossings) specifies. No other bit may be set, and FRAME_COUNT must rise by one exactly when
+FRAME_DONE is set. The test runs in the last bench entry with the three tests above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - RTL of 275bec6
+     - RTL at HEAD (e1b802a, the same RTL as 3a3f6e3)
+   * - ``event_reset``
+     - fail, 9 errors, three for each event: ``[frame done taken at edge E, pixel reset in the same step as edge E] STATUS 00000004, sticky bits 000 required and 000 allowed``
+     - pass, 1.07 s, 21 resets reported, 39 discarded, 3 either
+
+On 275bec6 every event is reported for a reset asserted in the same step as E, 1 ps after E and
+1 ps before E + 1, one edge earlier than the plan allows. This is the only difference that the test
+finds. The fault as it was found, an event raised by a pixel reset that no frame caused, does not
+appear in a zero-delay simulation. Every register that the event decode reads is cleared at the same
+time, and in the same-step case Verilator takes the edge before the synchronized reset falls, so the
+old status logic only ever sees the decode from before the reset. A separate run on 275bec6 (not
+kept in the bench) asserted ``pix_rst_n`` 1 ps before and in the same step as every fifth edge of a
+whole frame, 466 resets, and set no bit without a cause. The test therefore guards the registered
+events by their timing, not by the glitch that they remove.
+
+The first version took the frame done at 15 edges before the last transfer, as the bench's
+bookkeeping for ``hresetn`` does, and failed twice on HEAD. The issue of the last pixel is 14 edges
+before its transfer, and the other two events matched the plan's rule without a correction. The same
+one-edge offset appears in the bench's ``hresetn`` windows for the frame done and the frame error,
+which discard an event taken at the third ``pix_clk`` edge after the release, while the plan says that
+edge takes it. No test asserts ``hresetn`` at that point, so this was not confirmed. The interface
+manual has no row for ``pix_rst_n`` against the status events, and the discard rule stands only in the
+plan. The sweep uses one ``hclk`` phase and a single event of each kind.

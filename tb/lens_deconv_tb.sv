@@ -86,10 +86,17 @@ module lens_deconv_tb;
     return low + int'($urandom % (high - low + 1));
   endfunction
 
+  // An armed pixel reset falls in the same step as the next rising edge, before it.
+  bit pixel_reset_at_edge = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", pix_period)) pix_period = 12.5;
     forever begin
       #(pix_period / 2.0);
+      if (!pix_clk && pixel_reset_at_edge) begin
+        pix_rst_n = 0;
+        pixel_reset_at_edge = 0;
+      end
       pix_clk = ~pix_clk;
     end
   end
@@ -167,6 +174,7 @@ module lens_deconv_tb;
   logic [13:0] held_value = 0;
   int lost = 0;
   int lost_mark = 0;
+  longint last_loss_edge = -1;
   lens_output_t lost_items[$];
   int transfers = 0;
   int frames_done = 0;
@@ -282,6 +290,7 @@ module lens_deconv_tb;
       lost_items.push_back(seq.issued[index]);
       seq.issued.delete(index);
       lost++;
+      last_loss_edge = cycle;
       if (cycle <= bus_quiet_until + 2) lost_mark++;
       if (cycle > bus_quiet_until && cycle <= bus_quiet_until + 2) status_either[0] = 1;
     end else occupancy++;
@@ -2393,6 +2402,132 @@ module lens_deconv_tb;
     $display("COMMIT under hresetn: %0d taken, %0d refused", taken, refused);
   endtask
 
+  // pixel reset 1 ps before (placement -1), in the same step as (0) or 1 ps after (1) edge 'target'
+  task automatic pixel_reset_near(longint target, int placement);
+    while (pix_edge < target - 1) @(negedge pix_clk);
+    if (pix_edge != target - 1)
+      fail($sformatf("bench: pixel reset for edge %0d placed at edge %0d", target, pix_edge + 1));
+    if (placement < 0) begin
+      #(pix_period / 2.0 - 0.001);
+      pix_rst_n = 0;
+    end else if (placement == 0) begin
+      pixel_reset_at_edge = 1;
+      @(posedge pix_clk);
+    end else begin
+      @(posedge pix_clk);
+      #0.001;
+      pix_rst_n = 0;
+    end
+    flush_stim();
+    status_known = 0;
+    repeat (4) @(posedge hclk);
+    @(posedge pix_clk);
+    #2;
+    pix_rst_n = 1;
+  endtask
+
+  // sticky bits that must and may be set, and FRAME_COUNT one up exactly when FRAME_DONE is set
+  task automatic check_events(logic [2:0] must, logic [2:0] may);
+    logic [31:0] status;
+    logic [31:0] count;
+    int counted;
+    repeat (60) @(negedge hclk);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_FRAME_COUNT, count);
+    counted = int'(count) - (frames_done - frames_done_bus);
+    if ((status[2:0] & must) != must || (status[2:0] & ~(must | may)) != 3'd0)
+      fail($sformatf("STATUS %h, sticky bits %b required and %b allowed", status, must, must | may));
+    if (counted != int'(status[2]))
+      fail($sformatf("FRAME_COUNT moved by %0d with FRAME_DONE %b", counted, status[2]));
+    frames_done_bus = frames_done - int'(count);
+    reg_write(ADDR_STATUS, 32'h7);
+    lost_mark = lost;
+    frame_errors_mark = seq.frame_errors;
+    frames_done_mark = frames_done;
+  endtask
+
+  // stimulus for one event kind: 0 frame done, 1 frame error by an early frame start, 2 overflow
+  function automatic void event_frame(int kind);
+    lens_frame first = random_image(64, 8, 1);
+    lens_frame second = random_image(64, 8, 2);
+    if (kind == 1) begin
+      build_frame(first, 64, 0);
+      truncate_work(work_line[4] + 64 + 20);
+      build_frame(second, 64, 3 * (64 + 64), 1);
+    end else begin
+      build_frame(first, 64, 3 * (64 + 64));
+      if (kind == 2) ready_low(production_start(1) + 5, 33);
+    end
+  endfunction
+
+  // pixel resets swept across the edge at which each frame event is taken
+  // An event taken at edge E is discarded by a pixel reset asserted before edge E + 1 and reported
+  // for one asserted after it; in the same step as E + 1 either may happen. The reset itself raises
+  // no event, so every other bit and FRAME_COUNT must stay as the frames left them.
+  task automatic test_event_reset();
+    lens_settings settings = make_settings(64, 8, 16, 0);
+    string kind_names[3] = '{"frame done", "frame error", "overflow"};
+    string placement_names[3] = '{"1 ps before", "in the same step as", "1 ps after"};
+    longint event_edge[3];
+    logic [2:0] event_bit;
+    logic [2:0] must;
+    logic [2:0] may;
+    longint target;
+    int reported = 0;
+    int discarded = 0;
+    int either = 0;
+
+    phase = "event reset setup";
+    random_gains(settings);
+    random_map(100);
+    configure(settings);
+
+    // uncut frames give the edge at which each event is taken
+    // The frame done is taken at the issue of the frame's last pixel, PIPELINE_EDGES edges before that
+    // pixel transfers with ready high. A frame error or an overflow is taken one edge after the edge at
+    // which the model raises it.
+    for (int kind = 0; kind < 3; kind++) begin
+      phase = $sformatf("event reset, uncut %s frame", kind_names[kind]);
+      event_frame(kind);
+      push_work();
+      wait_drained(phase);
+      case (kind)
+        0: event_edge[kind] = last_pixel_edge - PIPELINE_EDGES - work_base;
+        1: event_edge[kind] = seq.last_error_edge + 1 - work_base;
+        default: event_edge[kind] = last_loss_edge + 1 - work_base;
+      endcase
+      check_status(phase, 0, kind == 1, 1, kind == 2);
+    end
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = -3; offset <= 3; offset++)
+        for (int placement = -1; placement <= 1; placement++) begin
+          phase = $sformatf("%s taken at edge E, pixel reset %s edge E", kind_names[kind],
+                            placement_names[placement + 1]);
+          if (offset != 0) phase = $sformatf("%s %s %0d", phase, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+          event_frame(kind);
+          push_work();
+          wait_beat(0);
+          target = work_base + event_edge[kind] + offset;
+          pixel_reset_near(target, placement);
+          wait_not_pending(phase);
+          event_bit = 3'b100 >> kind;
+          must = 3'd0;
+          may = 3'd0;
+          if (offset > 1 || (offset == 1 && placement > 0)) must = event_bit;
+          else if (offset == 1 && placement == 0) may = event_bit;
+          check_events(must, may);
+          if (must != 3'd0) reported++;
+          else if (may != 3'd0) either++;
+          else discarded++;
+        end
+
+    phase = "event reset, after the sweeps";
+    run_frame(random_image(64, 8, 0), 64, 3 * (64 + 64), phase);
+    check_status(phase, 0, 0, 1, 0);
+    $display("pixel resets at frame events: %0d reported, %0d discarded, %0d either", reported, discarded, either);
+  endtask
+
   task automatic start_run();
     full_reset();
     repeat (3) @(negedge pix_clk);
@@ -2458,6 +2593,7 @@ module lens_deconv_tb;
       "busy": test_busy();
       "reset_release": test_reset_release();
       "commit_reset": test_commit_reset();
+      "event_reset": test_event_reset();
       default: fail({"unknown test ", name});
     endcase
   endtask
