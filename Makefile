@@ -94,22 +94,40 @@ eco: $(ECO_DONE)
 
 ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
+# A database without violations leaves no 5_4_eco.odb and is taken as it is. A first pass that is
+# refused is repaired once more from its own database, and the check judges that against the
+# routed database again: on run 20's database the first pass took every class to 0 but one net that
+# it had routed again, over the slew limit at 5 pins against 4 before it.
 $(ECO_DONE): $(RESULTS)/5_3_fillcell.odb
 	for corner in slow fast; do \
 		$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_before_$$corner ECO_ODB=5_route.odb ECO_CORNER=$$corner \
 			ECO_SPEF=5_4_eco_before_$$corner.spef; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || \
-		{ grep -q "FLW-0979" $(FLOW_WORK)/logs/sky130hd/lens_deconv/base/5_4_eco.log && \
-			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_reroute; }
-	if [ -f $(RESULTS)/5_4_eco.odb ]; then \
-		for corner in slow fast; do \
-			$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_after_$$corner ECO_ODB=5_4_eco.odb ECO_CORNER=$$corner \
-				ECO_SPEF=5_4_eco_after_$$corner.spef; \
-		done; \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check; \
+	rm -f $(RESULTS)/5_4_eco.odb
+	if ! $(MAKE) --no-print-directory eco-pass-1; then \
+		test -f $(RESULTS)/5_4_eco.odb; \
+		mv $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_pass1.odb; \
+		for corner in slow fast; do mv $(RESULTS)/5_4_eco_after_$$corner.spef $(RESULTS)/5_4_eco_pass1_$$corner.spef; done; \
+		cp $(FLOW_REPORTS)/5_4_eco_drc.rpt $(FLOW_REPORTS)/5_4_eco_pass1_drc.rpt; \
+		$(MAKE) --no-print-directory eco-pass-2; \
 	fi
 	touch $@
+
+# pass N: repair, extraction and check; a first pass that finds nothing to repair writes no database
+eco-pass-%: STEM = $(if $(filter 2,$*),_pass2)
+eco-pass-%:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(STEM) ECO_PASS=$* || \
+		{ grep -q "FLW-0979" $(FLOW_WORK)/logs/sky130hd/lens_deconv/base/5_4_eco$(STEM).log && \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_reroute$(STEM); }
+	if [ -f $(RESULTS)/5_4_eco.odb ]; then \
+		for corner in slow fast; do \
+			$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_after$(STEM)_$$corner ECO_ODB=5_4_eco.odb ECO_CORNER=$$corner \
+				ECO_SPEF=5_4_eco_after_$$corner.spef; \
+		done; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check$(STEM); \
+	elif [ $* = 2 ]; then \
+		echo "eco: the second pass wrote no database"; exit 1; \
+	fi
 
 $(RESULTS)/5_3_fillcell.odb: | tech
 	$(route_stages)

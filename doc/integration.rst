@@ -261,7 +261,7 @@ sdc/lens_deconv_func.sdc and sdc/lens_deconv_shift.sdc are generated from the bl
 - the clocks on ``pix_clk`` and ``hclk`` with the mode's periods and uncertainties
 - the case analysis on ``scan_en`` and ``test_mode`` (0 in ``func``) and on ``test_mode`` (1 in ``shift``)
 - the port budgets, moved from the mean clock arrival to the clock edge at the block's clock pin: the ``-max`` values add the mean arrival at ss_100C_1v60 to input delays and subtract it from output delays, and the ``-min`` values do the same with the mean arrival at ff_n40C_1v95
-- the bound on ``pix_rst_n`` (and in ``shift`` on ``hresetn``) and the bounds between the clocks, which in ``shift`` include the 40 ns bound on ``scan_en`` against the other clock.
+- the bound on ``pix_rst_n`` (and in ``shift`` on ``hresetn`` and ``scan_en``, 12.5 ns from the port) and the bounds between the clocks.
 
 They leave out the block's own on-chip variation, the SRAM derates, the transition and fanout limits, and the driving cell and load, because the chip sets its own and the block's are already in the models. ``set_propagated_clock`` is left to the chip as well. The reference pin that the block's SDC uses for the mean arrival is an internal pin and cannot appear in a chip constraint, so the budgets are moved to the clock pin as above. The sign-off of the block keeps using constraints/func.sdc and constraints/shift.sdc.
 
@@ -283,7 +283,7 @@ The chip's sign-off timing must therefore read the block flat, from lens_deconv.
 Test
 ----
 
-Full scan uses eight chains. Chains 0 to 6 hold the 4779 ``pix_clk`` flops (682 in chains 3 and 6 and 683 in each of the others) and chain 7 the 432 ``hclk`` flops, so no chain changes clock (run 19). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly, and it must be held at 1 through the whole test. ``scan_en`` is timed from its port against each shift clock, as the other port budgets are. The tester must drive it no later than 10 ns after a shift clock edge and hold it through that edge, which leaves it 30 ns of the 40 ns shift period to settle at every scan flop and clock gate before the next edge. Its hold is checked against each clock, and the flow repairs the hold of ``scan_en`` and ``test_mode`` against both clocks. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains are stitched by placement, and each starts and ends on a flop with no clock gate ahead of it, so that the balancing of the port registers in the clock tree can move it. The scan shift simulation (make scan-sim) passes through every chain on the final netlist of run 19, 5211 flops with no miss.
+Full scan uses eight chains. Chains 0 to 6 hold the 4779 ``pix_clk`` flops (682 in chains 3 and 6 and 683 in each of the others) and chain 7 the 432 ``hclk`` flops, so no chain changes clock (run 19). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly, and it must be held at 1 through the whole test. ``scan_en`` changes only between a shift and a capture, and the tester must change it 8 to 10 ns after an edge of the shift clocks at the pins. The block bounds its distribution from the port to every scan flop and clock gate to 12.5 ns (set_max_delay in ``shift``, timed by sign-off), so it settles at every one of them within 22.5 ns of that edge, before the next edge at 40 ns. It has no port budget against the clocks: as one, it would make every scan flop a port register, held to the mean clock arrival. The window's setup and hold against each flop's own clock arrival are timed by make scan-en-timing at each corner on sign-off's parasitics. The flow repairs the hold of ``scan_en`` and ``test_mode`` against both clocks. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains are stitched by placement, and each starts and ends on a flop with no clock gate ahead of it, so that the balancing of the port registers in the clock tree can move it. The scan shift simulation (make scan-sim) passes through every chain on the final netlist of run 19, 5211 flops with no miss.
 
 .. list-table::
    :header-rows: 1

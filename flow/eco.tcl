@@ -4,7 +4,13 @@
 # does not reach is routed again. A database without violations is left as it is. The result is
 # written as 5_4_eco.odb and judged by flow/eco_check.tcl, which takes it only if no class got worse.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# A second pass (ECO_PASS=2) starts from the first pass's database and extraction, and its own
+# classes go to a file of their own, so that the check still judges against the routed database.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set input [dict get {1 5_route.odb 2 5_4_eco_pass1.odb} $pass]
+set before_stem [dict get {1 5_4_eco_before 2 5_4_eco_pass1} $pass]
+set before_drc [dict get {1 5_route_drc.rpt 2 5_4_eco_pass1_drc.rpt} $pass]
+load_design $input 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/eco_classes.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
@@ -13,8 +19,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file delete $::env(RESULTS_DIR)/5_4_eco.odb
 
-set before_classes [eco_classes $block 5_4_eco_before [drc_count $::env(REPORTS_DIR)/5_route_drc.rpt]]
-set channel [open $::env(RESULTS_DIR)/5_4_eco_before.txt w]
+set before_classes [eco_classes $block $before_stem [drc_count $::env(REPORTS_DIR)/$before_drc]]
+set channel [open $::env(RESULTS_DIR)/[dict get {1 5_4_eco_before.txt 2 5_4_eco_pass2_before.txt} $pass] w]
 puts $channel $before_classes
 close $channel
 utl::info FLW 980 "before repair: $before_classes"
@@ -51,7 +57,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_design_helper
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${before_stem}_$corner.spef
 }
 # SRAM outputs near their capacitance limit as extracted
 # An SRAM output cannot be resized, and design repair buffers it where the placement estimate of
@@ -183,10 +189,10 @@ dict for {name item} $clock_nets {
     set load_pins [lmap iterm $beyond {get_pins [pin_name $iterm]}]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta::Pin_net [get_pins [pin_name [lindex $drivers 0]]]] \
         -load_pins $load_pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_repeater_$clock_repeaters -net_name clock_repeater_net_$clock_repeaters
-    set repeated [$block findNet clock_repeater_net_$clock_repeaters]
+        -buffer_name clock_repeater_${pass}_$clock_repeaters -net_name clock_repeater_net_${pass}_$clock_repeaters
+    set repeated [$block findNet clock_repeater_net_${pass}_$clock_repeaters]
     if {$repeated ne "NULL"} { $repeated setSigType CLOCK }
-    utl::info FLW 1006 "$name: clock net at [format %.3f $slew] ns, [format %.0f $ohm] ohm of route, clock_repeater_$clock_repeaters at\
+    utl::info FLW 1006 "$name: clock net at [format %.3f $slew] ns, [format %.0f $ohm] ohm of route, clock_repeater_${pass}_$clock_repeaters at\
         ([format %.1f [expr {$x / double($dbu)}]], [format %.1f [expr {$y / double($dbu)}]]) drives [llength $beyond] of [llength $loads] loads"
     incr clock_repeaters
 }

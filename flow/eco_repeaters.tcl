@@ -111,10 +111,13 @@ proc nearest_node {graph x y} {
     return $best
 }
 
-# Dijkstra from one node: returns a dict node -> {ohm parent}
-proc wire_distances {graph source} {
+# Dijkstra from one node, or from several at once (more): returns a dict node -> {ohm parent}
+proc wire_distances {graph source {more {}}} {
     set done [dict create]
     set open [dict create $source [list 0.0 ""]]
+    foreach node $more {
+        dict set open $node [list 0.0 ""]
+    }
     while {[dict size $open] > 0} {
         set best ""
         set best_ohm inf
@@ -149,7 +152,18 @@ proc wire_half_point {net driver loads ohm_per_um dbu {branch 0}} {
     if {[dict size $graph] == 0} { return {} }
     lassign [$driver getAvgXY] found x y
     if {!$found} { return {} }
-    set distances [wire_distances $graph [nearest_node $graph $x $y]]
+    # The router can reach a driver pin at two places and let the pin's own metal join them: run
+    # 20's capture-gate leaf net came as two parts, one for each side of its driver. Every node
+    # within the driver's cell is a start of the wire.
+    set box [[$driver getInst] getBBox]
+    set starts {}
+    foreach node [dict keys $graph] {
+        lassign $node node_x node_y
+        if {$node_x >= [$box xMin] && $node_x <= [$box xMax] && $node_y >= [$box yMin] && $node_y <= [$box yMax]} {
+            lappend starts $node
+        }
+    }
+    set distances [wire_distances $graph [nearest_node $graph $x $y] $starts]
     set load_ohms [dict create]
     set far ""
     set far_ohm -1.0

@@ -125,6 +125,9 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 | test=ahb | registers, errors, wait states, collisions, COMMIT swept across a frame start inside the four-cycle window |
 | test=map | strongly striped maps, bank swaps, full grid width and height, a 16 x 8 frame at tile 16 |
 | test=crossing | overflow events at many clock phases and close together, a STATUS clear at the edge of its event |
+| test=busy | STATUS read at every `hclk` cycle across a frame start that ends a running frame, at five `hclk` phases |
+| test=reset_release | `hresetn` alone 0 to 80 ns after a pixel reset's release, the next frame's pixels and gains checked, and both resets |
+| test=commit_reset | `hresetn` in the same step as each edge of a COMMIT write: the commit taken with the staged settings or refused |
 
 ## Run records
 
