@@ -355,6 +355,8 @@ Collisions and ordering
      - the COMMIT is taken, and the reset's own load at ``e3`` loads its settings. A COMMIT whose address phase ends after ``pix_rst_n`` is asserted is refused, unless the assertion meets that edge, when it may be taken. PENDING and the snapshot agree in every case
    * - ``hresetn`` during a COEF write's data phase
      - the write completes at its own address or is cancelled; no other word changes
+   * - ``pix_rst_n`` at a frame event (frame done, frame error, overflow)
+     - an event registered on ``pix_clk`` before the assertion is reported, one not yet registered is discarded, and the reset itself raises no event. The event is registered one ``pix_clk`` edge after the frame logic or output stage produces it
 
 Interrupt
 ---------
