@@ -94,7 +94,13 @@ them has a row in runs/runs.csv.
      - 30
      - passed
      - the release commit of 1.2's records; the commits after it change only the integration manual and this record
+   * - 5fc17ca
+     - 26
+     - passed
+     - at nice 19 beside run 21's routed repair; shift.sdc with scan_en bounded from its port, and the flow check passing endpoints reached only from bounded ports, which failed the landing after 275bec6 (2 reset-bypass data pins in shift)
 
 The dry run at 01b88f5 failed in the floorplan check, and the nineteen from 1e44547 on passed.
+The CI of the landing after 275bec6 failed in the flow check on shift.sdc, where no dry run had been
+made; the dry run at 5fc17ca passed.
 Only the one at 38e9d0e passed within the 20-minute aim. An empty machine entry means that no
 other load was noted with the time.
