@@ -13,7 +13,7 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) BASIS_COUNT=$(BASIS_COUNT)
 
-.PHONY: all tech synth basis-counts floorplan place place-reports picture picture-routed cts clock-report route eco final gds-merge-check eco-check signoff clock-slew clock-slew-fault scan-en-timing scan-en-timing-fault \
+.PHONY: antenna-gates port-trim all tech synth basis-counts floorplan place place-reports picture picture-routed cts clock-report route eco final gds-merge-check eco-check signoff clock-slew clock-slew-fault scan-en-timing scan-en-timing-fault \
 	flow-figures flow-check floorplan-check floorplan-check-fault pin-stage-check ci-flow ci clean-flow
 
 all: place
@@ -129,6 +129,25 @@ eco-pass-%:
 		echo "eco: the second pass wrote no database"; exit 1; \
 	fi
 
+# gates that the repair's diode rounds leave over the antenna ratio, given a larger input
+ANTENNA_GATES_DONE := $(RESULTS)/5_5_antenna_gates.done
+
+antenna-gates: $(ANTENNA_GATES_DONE)
+
+$(ANTENNA_GATES_DONE): $(ECO_DONE)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_gates.tcl RUN_LOG_NAME_STEM=5_5_antenna_gates
+	touch $@
+
+# port registers that their delay chains put late at ss as extracted
+PORT_TRIM_DONE := $(RESULTS)/5_6_port_trim.done
+
+port-trim: $(PORT_TRIM_DONE)
+
+$(PORT_TRIM_DONE): $(ANTENNA_GATES_DONE)
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_6_port_trim_slow ECO_ODB=5_route.odb ECO_CORNER=slow ECO_SPEF=5_6_port_trim_slow.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_trim.tcl RUN_LOG_NAME_STEM=5_6_port_trim
+	touch $@
+
 $(RESULTS)/5_3_fillcell.odb: | tech
 	$(route_stages)
 
@@ -136,6 +155,8 @@ $(RESULTS)/5_3_fillcell.odb: | tech
 final: tech
 	$(route_stages)
 	$(MAKE) --no-print-directory eco || echo "eco: repair on the routed database failed or was refused"
+	$(MAKE) --no-print-directory antenna-gates || echo "antenna-gates: the resized gates were refused"
+	$(MAKE) --no-print-directory port-trim || echo "port-trim: the trimmed database was refused"
 	$(ORFS) finish
 	$(MAKE) --no-print-directory gds-merge-check
 
