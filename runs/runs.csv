@@ -73,3 +73,7 @@ c18,same,signoff (trial),,,,,,,,signoff_run18.rst,signoff run on c18's final dat
 c18,same,signoff lvs and drc (trace),,,,,0,,,signoff_run19.rst,"trace of c18's failures: the copied klayout.lyt named the cell LEF nine folders up, which from c18's deeper results folder is /var/opt (149 cells merged without LEF in 6_1_merge.log, none in run 18's); klayout.lyt and the GDS made again in place (0 cells without LEF), then signoff run --only lvs,drc: lvs 11 of 11 and drc 3 of 3 passed"
 run-19,commit 57ea0be (RTL e334247),signoff,0.470,0.000,0.047,0,0,409720,48,signoff_run19.rst,make signoff from a fresh clone with the lock compared; SIGNOFF PASS (29 passed); one clock gate buffered (u_line_buffer.u_capture_gate2; 438 um); its far net 0.350 ns at ss at sign-off (run 18: 1.030); routed repair 816 cells 1479 nets in one route (no DRT-1231); clock class 0 before and after; flow figures: global route 0.233 ns apart (met) and 33.8% (missed); own clock-tree transition passed (worst 0.455 ns at ss); margins 0.55 0.50 0.40 0.45
 release-19,commit 57ea0be (RTL e334247),signoff --release,0.470,0.000,0.047,0,0,409720,48,release_run19.rst,signoff run --release on run 19's database in its clone; SIGNOFF PASS (30 passed; lock and record passed); 19:02 to 19:44
+run-20a,commit 0d229b9 (RTL 3a3f6e3),clock tree (stopped),,,,,,,,signoff_run20.rst,first try of issue 30's final run; stopped in the tree step: placement had strung scan_en through about 100 buffers (about 80 ns at ss) which shift timing from the port misses by some 50 ns
+run-20,commit 2de0905 (RTL 3a3f6e3),signoff,0.206,,-0.217,0,0,426370,,signoff_run20.rst,make signoff from a fresh clone; SIGNOFF FAIL (16 passed): scan enable buffers and nets of one name (netlist unreadable; 546 nets partly annotated); routed repair refused on 6 clock pins at 0.52-0.54 ns (80 antenna nets and 4 slew pins left); func port skew 0.906 ns; shift port skew 3.0 ns and hold -0.217 ns from scan_en as a port; set_max_delay 40 over the 12.5 limit
+d2,run 20's database,signoff (trial),,,,,,,,signoff_run20.rst,"signoff run --only clocks,constrained,sdc,slack,exceptions with scan_en bounded by set_max_delay 12.5 from its port: slack, sdc and constrained passed, clocks failed on func port skew alone; exceptions void (shift.sdc changed in that clone during the run)"
+eco20,run 20's routed database,routed repair (trial),-0.436,-2.999,-0.012,,0,,,signoff_run20.rst,the routed repair with the clock repeaters: pass 1 clock pins 6 to 0 and antennas 80 to 0 but slew 4 to 5 (refused); pass 2 from its database slew 0 (taken)
