@@ -3,15 +3,13 @@ lens_deconv integration manual
 
 ``lens_deconv`` is delivered to the chip as a hard block on sky130_fd_sc_hd. It is a rectangle of 3238.26 x 2158.84 um with its signal pins on the die edge on met2 and met3, its own routing on met1 to met4, and its supply straps on met5 on the chip's strap tracks. It contains ten SRAM macros, eight scan chains and two clock trees, one for ``pix_clk`` and one for ``hclk``. What is seen at its ports and registers is specified in the lens_deconv interface manual, and its structure in the lens_deconv plan.
 
-The views are those that ``make views`` built inside run 19, the final run of release 1.2, from its routed database after the repair on that database, which its own check took. Run 19 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 57ea0be with an empty build folder, on 12 threads. It started at 15:10 and ended at 19:02, and the clone was not changed while it ran. Its RTL is that of release 1.2, with the pixel inputs registered at their pins (see Port budgets). Against run 18 its flow has three changes. The clock-tree step gives each clock gate whose output runs over 200 um a clkbuf_16 beside it (flow/cts_post.tcl), the check of the repair on the routed database refuses any clock pin over 0.5 ns at ss_100C_1v60 on the repair's own extraction, and ``make final`` refuses a merged layout in which a cell has no LEF. Release 1.0's views are those of run 14 (commit 003b838), and they are rebuilt from a checkout of that commit.
+The views are those that ``make views`` built inside run 21, the final run of release 1.3, from its routed database after the repair on that database and the stages antenna-gates and port-trim. Run 21 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with an empty build folder, on 12 threads, started from commit e1b802a and restarted from its routed database at 5fc17ca and at 07ab94d, which change only the stages after detailed route. Its RTL is that of 3a3f6e3 (issue 30's mends). Release 1.2's views are those of run 19 (commit 57ea0be) and release 1.0's those of run 14 (commit 003b838), each rebuilt from a checkout of its commit.
 
-The sign-off of run 19 ends with ``SIGNOFF PASS lens_deconv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Its lock check compared the locked limits and passed. Setup and hold are met at every corner in both modes, and no pin is over its transition, capacitance or fanout limit. One of the project's own checks failed in the same make, which therefore ended with exit status 2. It is listed as open in signoff/pending:
+The sign-off of run 21 ends with ``SIGNOFF PASS lens_deconv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Its lock check compared the locked limits and passed. Setup and hold are met at every corner in both modes (setup +0.438 ns at ss_100C_1v60, hold +0.050 ns at ff_n40C_1v95), and no pin is over its transition, capacitance or fanout limit. One of the project's own checks failed in the same make, which therefore ended with exit status 2. It is listed as open in signoff/pending:
 
-- the flow figures, with wire delay within 10% of extraction on 512 of the 1,516 nets over 300 um (33.8%). The global-route WNS of +0.233 ns against +0.466 ns on the routed database before its repair (0.233 ns apart) is within its 0.3 ns target.
+- the flow figures, with wire delay within 10% of extraction on 679 of the 2,003 nets over 300 um (33.9%), and the global-route WNS of -0.461 ns against +0.002 ns on the routed database before its repair (0.463 ns apart, over its 0.3 ns target).
 
-Since commit c51d62d this check times every stage with one corner loaded and the parasitics read before the SDC, and it compares global route with the routed database before its repair, where run 13 was compared with the final database.
-
-The block therefore passes every check of the sign-off command, but it does not yet meet every requirement and is not signed off. The other own checks passed on run 19: the repair's own check, the scan shift simulation, the four-state reset simulation in both release orders, the clock-tree transition check, the floorplan check, the pin-stage check and ``make views``. The clock-tree transition check found none of the 9,060 clock-tree pins over 0.5 ns at any corner in either mode, with the worst at 0.455 ns at ss_100C_1v60 (``clock_pin_buffer_1_18912830/A``), 0.296 ns at tt_025C_1v80 and 0.217 ns at ff_n40C_1v95. Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
+The block therefore passes every check of the sign-off command, but it does not yet meet every requirement and is not signed off. The other own checks passed on run 21: the repair's own check (its second pass), the scan shift simulation, the four-state reset simulation in both release orders, the clock-tree transition check, the scan enable window, the floorplan check, the pin-stage check and ``make views``. The clock-tree transition check found none of the 9,791 clock-tree pins over 0.5 ns at any corner in either mode, with the worst at 0.469 ns at ss_100C_1v60, 0.303 ns at tt_025C_1v80 and 0.224 ns at ff_n40C_1v95. The sections on the supply straps, IR drop, chain ends, clock arrivals and open nets below still give run 19's figures, which were not measured again on run 21. Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
 
 Views
 -----
@@ -265,7 +263,7 @@ sdc/lens_deconv_func.sdc and sdc/lens_deconv_shift.sdc are generated from the bl
 
 They leave out the block's own on-chip variation, the SRAM derates, the transition and fanout limits, and the driving cell and load, because the chip sets its own and the block's are already in the models. ``set_propagated_clock`` is left to the chip as well. The reference pin that the block's SDC uses for the mean arrival is an internal pin and cannot appear in a chip constraint, so the budgets are moved to the clock pin as above. The sign-off of the block keeps using constraints/func.sdc and constraints/shift.sdc.
 
-On run 19 the ``func`` file holds, for example, ``set_input_delay -max 9.910`` on the pixel inputs (5.0 + 4.910), ``set_output_delay -max 3.190`` on the pixel outputs (8.1 - 4.910) and ``set_output_delay -min -1.842`` on them (0.0 - 1.842).
+On run 21 the ``func`` file holds, for example, ``set_input_delay -max 10.143`` on the pixel inputs (5.0 + 5.143), ``set_output_delay -max 2.957`` on the pixel outputs (8.1 - 5.143) and ``set_output_delay -min -1.924`` on them (0.0 - 1.924).
 
 Timing models
 -------------
@@ -283,7 +281,7 @@ The chip's sign-off timing must therefore read the block flat, from lens_deconv.
 Test
 ----
 
-Full scan uses eight chains. Chains 0 to 6 hold the 4779 ``pix_clk`` flops (682 in chains 3 and 6 and 683 in each of the others) and chain 7 the 432 ``hclk`` flops, so no chain changes clock (run 19). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly, and it must be held at 1 through the whole test. ``scan_en`` changes only between a shift and a capture, and the tester must change it 8 to 10 ns after an edge of the shift clocks at the pins. The block bounds its distribution from the port to every scan flop and clock gate to 12.5 ns (set_max_delay in ``shift``, timed by sign-off), so it settles at every one of them within 22.5 ns of that edge, before the next edge at 40 ns. It has no port budget against the clocks: as one, it would make every scan flop a port register, held to the mean clock arrival. The window's setup and hold against each flop's own clock arrival are timed by make scan-en-timing at each corner on sign-off's parasitics. The flow repairs the hold of ``scan_en`` and ``test_mode`` against both clocks. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains are stitched by placement, and each starts and ends on a flop with no clock gate ahead of it, so that the balancing of the port registers in the clock tree can move it. The scan shift simulation (make scan-sim) passes through every chain on the final netlist of run 19, 5211 flops with no miss.
+Full scan uses eight chains. Chains 0 to 6 hold the 4782 ``pix_clk`` flops (684 in chain 0 and 683 in each of the others) and chain 7 the 436 ``hclk`` flops, so no chain changes clock (run 21). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly, and it must be held at 1 through the whole test. ``scan_en`` changes only between a shift and a capture, and the tester must change it 8 to 10 ns after an edge of the shift clocks at the pins. The block bounds its distribution from the port to every scan flop and clock gate to 12.5 ns (set_max_delay in ``shift``, timed by sign-off), so it settles at every one of them within 22.5 ns of that edge, before the next edge at 40 ns. It has no port budget against the clocks: as one, it would make every scan flop a port register, held to the mean clock arrival. The window's setup and hold against each flop's own clock arrival are timed by make scan-en-timing at each corner on sign-off's parasitics. The flow repairs the hold of ``scan_en`` and ``test_mode`` against both clocks. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains are stitched by placement, and each starts and ends on a flop with no clock gate ahead of it, so that the balancing of the port registers in the clock tree can move it. The scan shift simulation (make scan-sim) passes through every chain on the final netlist of run 21, 5218 flops with no miss.
 
 .. list-table::
    :header-rows: 1
