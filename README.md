@@ -35,7 +35,7 @@ Release 1.2 (commit 57ea0be, run 19, runs/signoff_run19.rst and runs/release_run
 | four-state reset | no unknown output after reset | passes, either reset released first | passes, either reset released first (make fourstate) |
 | global-route WNS against extraction | within 0.3 ns | +0.233 ns against +0.466 ns, 0.233 ns apart (met) | -0.461 ns against +0.002 ns, 0.463 ns apart (**missed**) |
 | wire delay of nets over 300 um | 90% within 10% of extraction | 33.8% (512 of 1,516, **missed**) | 33.9% (679 of 2,003, **missed**) |
-| hand-off views | built by make views | every view built | VIEWS |
+| hand-off views | built by make views | every view built | every view built (GDS, abstract, netlists, SPEF and Liberty at three corners, port SDC for both modes) |
 
 Run 21's figures are from runs/signoff_run21.rst and run 19's from runs/signoff_run19.rst. The SRAM views are typical only, so every timing figure that rests on them is an estimate. The flow figures come from the stage script, which reads the parasitics before the SDC as sign-off does (runs/correlation.rst). On run 21 the stage script timed setup at placement, post-tree, global route, detailed route and after the repair at +0.521, -0.088, -0.461, +0.002 and +0.438 ns (func, ss): the worst paths from post-tree to global route start at the pixel input registers, whose delay chain from the trunk was trimmed only on the routed database (make port-trim). The stage guard bands were not derived again for run 21.
 
