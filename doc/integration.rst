@@ -9,7 +9,7 @@ The sign-off of run 21 ends with ``SIGNOFF PASS lens_deconv: 29 passed; not appl
 
 - the flow figures, with wire delay within 10% of extraction on 679 of the 2,003 nets over 300 um (33.9%), and the global-route WNS of -0.461 ns against +0.002 ns on the routed database before its repair (0.463 ns apart, over its 0.3 ns target).
 
-The block therefore passes every check of the sign-off command, but it does not yet meet every requirement and is not signed off. The other own checks passed on run 21: the repair's own check (its second pass), the scan shift simulation, the four-state reset simulation in both release orders, the clock-tree transition check, the scan enable window, the floorplan check, the pin-stage check and ``make views``. The clock-tree transition check found none of the 9,791 clock-tree pins over 0.5 ns at any corner in either mode, with the worst at 0.469 ns at ss_100C_1v60, 0.303 ns at tt_025C_1v80 and 0.224 ns at ff_n40C_1v95. The sections on the supply straps, IR drop, chain ends, clock arrivals and open nets below still give run 19's figures, which were not measured again on run 21. Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
+The block therefore passes every check of the sign-off command, but it does not yet meet every requirement and is not signed off. The other own checks passed on run 21: the repair's own check (its second pass), the scan shift simulation, the four-state reset simulation in both release orders, the clock-tree transition check, the scan enable window, the floorplan check, the pin-stage check and ``make views``. The clock-tree transition check found none of the 9,791 clock-tree pins over 0.5 ns at any corner in either mode, with the worst at 0.469 ns at ss_100C_1v60, 0.303 ns at tt_025C_1v80 and 0.224 ns at ff_n40C_1v95. The sections on the supply straps, the chain ends, the paths read after the figures table and open nets below still give run 19's figures, which were not measured again on run 21. Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
 
 Views
 -----
@@ -129,7 +129,7 @@ The straps are those of the abstract of run 19. Every strap runs from x = 0 to x
 
 The abstract of run 19 also has two short rows of ``VSS`` met5 stripes inside the outline, centred at y = 35.7 and 2102.9 um and running from x = 10.12 to 2250.8 um in four pieces each. They reach neither edge, lie off the chip's strap tracks and need no connection from the chip, and the keep-out covers them.
 
-The requirements allow 2% static drop on each rail for the block's own share. The sign-off of run 19 finds the drops below at tt_025C_1v80 with the workload's activity, 7 mW for each line-buffer SRAM and 1 mW for the coefficient SRAM, fed at the strap ends (48 points on ``VDD``, 46 on ``VSS``). The block's power in that analysis is 145.6 mW, of which 106.5 mW are the SRAMs. Both are estimates, because the SRAMs' power is only what their views and those two figures give.
+The requirements allow 2% static drop on each rail for the block's own share. The sign-off of run 21 finds the drops below at tt_025C_1v80 with the workload's activity, 7 mW for each line-buffer SRAM and 1 mW for the coefficient SRAM, fed at the strap ends (48 points on ``VDD``, 46 on ``VSS``). The block's power in that analysis is 151.3 mW. Both are estimates, because the SRAMs' power is only what their views and those two figures give.
 
 .. list-table::
    :header-rows: 1
@@ -139,13 +139,13 @@ The requirements allow 2% static drop on each rail for the block's own share. Th
      - at
      - left to the chip
    * - ``VDD``
-     - 0.71% (12.9 mV)
+     - 0.74% (13.2 mV)
      - ``u_line_buffer.u_bank2_slice1.u_sram``
-     - 1.29%
+     - 1.26%
    * - ``VSS``
-     - 0.56% (10.0 mV)
-     - ``u_line_buffer.u_bank2_slice2.u_sram``
-     - 1.44%
+     - 0.58% (10.4 mV)
+     - ``u_line_buffer.u_bank2_slice0.u_sram``
+     - 1.42%
 
 The chip's drop up to the block's edges adds to the block's own and must stay within what is left on each rail.
 
@@ -334,12 +334,12 @@ Full scan uses eight chains. Chains 0 to 6 hold the 4782 ``pix_clk`` flops (684 
 
 The chain ends are those of the flow's scan_chains.rpt in run 19. The offsets are their clock arrivals less their clock's mean arrival at ss_100C_1v60, in the ``func`` timing of the sign-off of run 19. Every end lies within sign-off's port skew limit, and the first flop of chain 0, a pin-stage register, lies outside the 0.15 ns of the flow's balancing.
 
-The ``shift`` mode of run 19 meets setup and hold at every corner in sign-off. Its worst hold is +0.047 ns at ff_n40C_1v95, between two registers inside ``u_coef_interp``, and its worst setup +2.884 ns at ss_100C_1v60. The scan inputs keep at least +0.247 ns of hold in both modes, at ff_n40C_1v95 from ``scan_in[1]`` into the first flop of chain 1. ``scan_in[5]`` has +0.387 ns there into ``u_coef_interp.weight[10]_reg``.
+The ``shift`` mode of run 21 meets setup and hold at every corner in sign-off. Its worst hold is +0.050 ns at ff_n40C_1v95, inside the line buffer's capture registers, and its worst setup +3.632 ns at ss_100C_1v60, on the 12.5 ns bound of ``pix_rst_n``. The ``scan_en`` window of 8 to 10 ns after an edge keeps at least +25.905 ns of setup and +3.524 ns of hold at ss_100C_1v60 over all 5,315 scan enable pins (make scan-en-timing).
 
 Figures
 -------
 
-Made by ``make views`` inside run 19 on its final database (build/flow), with the ``func`` SDC without its driving cell and the views' own extraction (timing/CORNER.txt in the views' folder). The sign-off rows come from the sign-off of run 19 on the same database, with the driving cell and sign-off's own extraction. Each slack row is the worst of every check of its kind, recovery and removal included.
+Made by ``make views`` inside run 21 on its final database (build/flow), with the ``func`` SDC without its driving cell and the views' own extraction (timing/CORNER.txt in the views' folder). The sign-off rows come from the sign-off of run 21 on the same database, with the driving cell and sign-off's own extraction. Each slack row is the worst of every check of its kind, recovery and removal included.
 
 .. list-table::
    :header-rows: 1
@@ -349,45 +349,45 @@ Made by ``make views`` inside run 19 on its final database (build/flow), with th
      - tt_025C_1v80
      - ff_n40C_1v95
    * - mean clock arrival, ``pix_clk``
-     - 4.910 ns
-     - 2.759 ns
-     - 1.842 ns
+     - 5.143 ns
+     - 2.886 ns
+     - 1.924 ns
    * - mean clock arrival, ``hclk``
-     - 1.993 ns
-     - 1.105 ns
-     - 0.744 ns
+     - 2.016 ns
+     - 1.117 ns
+     - 0.752 ns
    * - setup slack, ``func``
-     - +0.520 ns
-     - +1.978 ns
-     - +2.465 ns
+     - +0.438 ns
+     - +2.007 ns
+     - +2.488 ns
    * - hold slack, ``func``
-     - +0.200 ns
-     - +0.090 ns
-     - +0.039 ns
+     - +0.189 ns
+     - +0.100 ns
+     - +0.050 ns
    * - mean clock arrival, ``pix_clk``, sign-off
-     - 5.011 ns
-     - 2.814 ns
-     - 1.879 ns
+     - 5.244 ns
+     - 2.941 ns
+     - 1.961 ns
    * - mean clock arrival, ``hclk``, sign-off
-     - 2.114 ns
-     - 1.171 ns
-     - 0.788 ns
+     - 2.137 ns
+     - 1.183 ns
+     - 0.795 ns
    * - setup slack, ``func``, sign-off
-     - +0.470 ns
-     - +1.811 ns
-     - +2.355 ns
+     - +0.438 ns
+     - +1.855 ns
+     - +2.390 ns
    * - hold slack, ``func``, sign-off
-     - +0.245 ns
-     - +0.090 ns
-     - +0.047 ns
+     - +0.240 ns
+     - +0.127 ns
+     - +0.050 ns
    * - setup slack, ``shift``, sign-off
-     - +2.884 ns
-     - +7.249 ns
-     - +9.112 ns
+     - +3.632 ns
+     - +7.656 ns
+     - +9.415 ns
    * - hold slack, ``shift``, sign-off
-     - +0.245 ns
-     - +0.090 ns
-     - +0.047 ns
+     - +0.341 ns
+     - +0.127 ns
+     - +0.050 ns
 
 The port SDC takes the ss_100C_1v60 and ff_n40C_1v95 arrivals of the first two rows. Sign-off, with its driving cell and its own extraction, puts the mean arrivals 0.04 to 0.12 ns later. The views' logs give only the figures of the table, so the paths below were read from an OpenSTA session with the views' SDC, Liberty files and SPEF on the final database of run 19, run after run 19 and outside ``make views``.
 
