@@ -78,3 +78,4 @@ run-20,commit 2de0905 (RTL 3a3f6e3),signoff,0.206,,-0.217,0,0,426370,,signoff_ru
 d2,run 20's database,signoff (trial),,,,,,,,signoff_run20.rst,"signoff run --only clocks,constrained,sdc,slack,exceptions with scan_en bounded by set_max_delay 12.5 from its port: slack, sdc and constrained passed, clocks failed on func port skew alone; exceptions void (shift.sdc changed in that clone during the run)"
 eco20,run 20's routed database,routed repair (trial),-0.436,-2.999,-0.012,,0,,,signoff_run20.rst,the routed repair with the clock repeaters: pass 1 clock pins 6 to 0 and antennas 80 to 0 but slew 4 to 5 (refused); pass 2 from its database slew 0 (taken)
 run-21,commit 07ab94d (RTL 3a3f6e3; started at e1b802a),signoff,0.438,0.000,0.050,0,0,431306,,signoff_run21.rst,"make signoff from a fresh clone with the lock compared, restarted from the routed database at 5fc17ca (two-pass routed repair) and 07ab94d (antenna-gates, port-trim, shift reset crossings); SIGNOFF PASS (29 passed); port tap: 15 registers, 7 buffers; routed repair pass 1 refused (clock pins 7, slew 20), pass 2 taken (slew 0, clock pins 0); antenna-gates 1 gate; port-trim 26 buffers; port skew 0.317 ns at ss; scan_en window setup +25.905 and hold +3.524 ns at ss; flow figures: global route 0.463 ns apart (missed) and 33.9% (missed)"
+release-21,commit 07ab94d (RTL 3a3f6e3),signoff --release,0.438,0.000,0.050,0,0,431306,,release_run21.rst,signoff run --release on run 21's database in its clone; SIGNOFF PASS (30 passed; lock and record passed); 21:05 to 21:42

@@ -8,7 +8,7 @@ Run 21's routed layout, release 1.3, with the line-buffer SRAMs in three rows of
 
 ## Release
 
-Release 1.3 is the release: the design and flow of commit 07ab94d, with its figures from run 21, `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build/ on 12 threads and the lock compared (runs/signoff_run21.rst). Run 21 started from e1b802a and was restarted twice from its routed database after the clone was fast-forwarded to commits that change only the stages after detailed route (5fc17ca: the routed repair in two passes; 07ab94d: the stages antenna-gates and port-trim and the crossings of the resets in shift). It ended in **SIGNOFF PASS** for lens_deconv in both modes at every corner (29 passed). Every own check passed but the flow figures. The RTL is that of 3a3f6e3, which mends issue 30's three faults (BUSY through a frame start, the bus reset at the commit crossing, the registered frame events) and passes its bench with the new tests, coverage and mutants. The design is **not signed off**, because both flow figures are missed on run 21 (below).
+Release 1.3 is the release: the design and flow of commit 07ab94d, with its figures from run 21, `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build/ on 12 threads and the lock compared (runs/signoff_run21.rst). Run 21 started from e1b802a and was restarted twice from its routed database after the clone was fast-forwarded to commits that change only the stages after detailed route (5fc17ca: the routed repair in two passes; 07ab94d: the stages antenna-gates and port-trim and the crossings of the resets in shift). It ended in **SIGNOFF PASS** for lens_deconv in both modes at every corner (29 passed). Every own check passed but the flow figures. `signoff run --release` on its database passed every check, the lock and the record among them (SIGNOFF PASS, 30 passed; runs/release_run21.rst). The RTL is that of 3a3f6e3, which mends issue 30's three faults (BUSY through a frame start, the bus reset at the commit crossing, the registered frame events) and passes its bench with the new tests, coverage and mutants. The design is **not signed off**, because both flow figures are missed on run 21 (below).
 
 Release 1.2 (commit 57ea0be, run 19, runs/signoff_run19.rst and runs/release_run19.rst) was the release until run 21, and release 1.0 (commit 003b838, run 14) before it; each is rebuilt from a checkout of its commit with `make signoff`. Run 20, the first final run of 1.3, failed sign-off; its record says why and what was mended (runs/signoff_run20.rst). The stages that no longer act on run 21's layout stay in the flow, where they do nothing when nothing is over their limits; no script of an ECO or metal change is left outside the flow.
 
@@ -148,4 +148,4 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 
 ## Run records
 
-runs/runs.csv is the table of every run and trial. Release 1.3's records are runs/signoff_run21.rst and runs/signoff.csv (run 21's record; runs/signoff_run21.csv is the same), and run 20's runs/signoff_run20.rst. Release 1.2's records are runs/signoff_run19.rst, runs/release_run19.rst and runs/signoff_run19.csv. Release 1.0's are runs/signoff_run14.rst, runs/release_run14.rst and runs/signoff_run14.csv. Run 18, the first final run of 1.2, and trial c18 are in runs/signoff_run18.rst and runs/release_run18.rst, and release 1.1's runs in runs/signoff_run15.rst, runs/signoff_run16.rst, runs/signoff_run17.rst and runs/release_run17.rst. The trials are in runs/long_wires.rst, runs/clock_tree.rst, runs/pin_stage.rst and runs/correlation.rst, the guard bands in runs/margins.rst and the CI dry runs in runs/ci.rst.
+runs/runs.csv is the table of every run and trial. Release 1.3's records are runs/signoff_run21.rst, runs/release_run21.rst and runs/signoff.csv (run 21's record; runs/signoff_run21.csv is the same), and run 20's runs/signoff_run20.rst. Release 1.2's records are runs/signoff_run19.rst, runs/release_run19.rst and runs/signoff_run19.csv. Release 1.0's are runs/signoff_run14.rst, runs/release_run14.rst and runs/signoff_run14.csv. Run 18, the first final run of 1.2, and trial c18 are in runs/signoff_run18.rst and runs/release_run18.rst, and release 1.1's runs in runs/signoff_run15.rst, runs/signoff_run16.rst, runs/signoff_run17.rst and runs/release_run17.rst. The trials are in runs/long_wires.rst, runs/clock_tree.rst, runs/pin_stage.rst and runs/correlation.rst, the guard bands in runs/margins.rst and the CI dry runs in runs/ci.rst.
