@@ -98,6 +98,10 @@ them has a row in runs/runs.csv.
      - 26
      - passed
      - at nice 19 beside run 21's routed repair; shift.sdc with scan_en bounded from its port, and the flow check passing endpoints reached only from bounded ports, which failed the landing after 275bec6 (2 reset-bypass data pins in shift)
+   * - 4005b8c
+     - 22
+     - passed
+     - the stages after the routed repair and the shift crossings of the resets; the commit after it changes only records and the README
 
 The dry run at 01b88f5 failed in the floorplan check, and the nineteen from 1e44547 on passed.
 The CI of the landing after 275bec6 failed in the flow check on shift.sdc, where no dry run had been
