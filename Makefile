@@ -95,21 +95,25 @@ eco: $(ECO_DONE)
 ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 
 # A database without violations leaves no 5_4_eco.odb and is taken as it is. A first pass that is
-# refused is repaired once more from its own database, and the check judges that against the
-# routed database again: on run 20's database the first pass took every class to 0 but one net that
-# it had routed again, over the slew limit at 5 pins against 4 before it.
+# refused, or that leaves pins that sign-off counts (flow/eco_check.tcl), is repaired once more from
+# its own database, and the check judges that against the routed database again: the nets that a
+# pass routes again are judged only after its route. A second pass that is refused leaves the first
+# pass's database if that was no worse than the routed one, and the routed database otherwise.
 $(ECO_DONE): $(RESULTS)/5_3_fillcell.odb
 	for corner in slow fast; do \
 		$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_before_$$corner ECO_ODB=5_route.odb ECO_CORNER=$$corner \
 			ECO_SPEF=5_4_eco_before_$$corner.spef; \
 	done
-	rm -f $(RESULTS)/5_4_eco.odb
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_pass1.left
 	if ! $(MAKE) --no-print-directory eco-pass-1; then \
 		test -f $(RESULTS)/5_4_eco.odb; \
 		mv $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_pass1.odb; \
 		for corner in slow fast; do mv $(RESULTS)/5_4_eco_after_$$corner.spef $(RESULTS)/5_4_eco_pass1_$$corner.spef; done; \
 		cp $(FLOW_REPORTS)/5_4_eco_drc.rpt $(FLOW_REPORTS)/5_4_eco_pass1_drc.rpt; \
-		$(MAKE) --no-print-directory eco-pass-2; \
+		$(MAKE) --no-print-directory eco-pass-2 || { \
+			test -f $(RESULTS)/5_4_eco_pass1.left; \
+			cp $(RESULTS)/5_4_eco_pass1.odb $(RESULTS)/5_route.odb; \
+			echo "eco: the second pass was refused; the first pass taken with the pins that it left"; }; \
 	fi
 	touch $@
 
@@ -124,7 +128,7 @@ eco-pass-%:
 			$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_after$(STEM)_$$corner ECO_ODB=5_4_eco.odb ECO_CORNER=$$corner \
 				ECO_SPEF=5_4_eco_after_$$corner.spef; \
 		done; \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check$(STEM); \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check$(STEM) ECO_PASS=$*; \
 	elif [ $* = 2 ]; then \
 		echo "eco: the second pass wrote no database"; exit 1; \
 	fi
