@@ -198,6 +198,15 @@ dict for {name item} $clock_nets {
 }
 utl::info FLW 1007 "[dict size $clock_nets] clock nets over nine tenths of the clock transition limit, $clock_repeaters repeaters on their routes"
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_DRT)
+# The second pass removes no buffer. On the first pass's database the incremental global route
+# stopped the whole repair at the end of its setup repair (GRT-0703, run 22's second pass, and again
+# in a trial on the same database with the repair's debug output), and the same pass without buffer
+# removal went on. Removing a buffer is the move that merges two routed nets, and taking buffers out
+# stops this route with the same message (the strays below). The first pass keeps the move: on the
+# routed database run 22's first pass removed one buffer and went on.
+if {$pass == 2} {
+    set ::env(SKIP_BUFFER_REMOVAL) 1
+}
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing_helper -hold
