@@ -743,3 +743,74 @@ estimate. The margins stay as committed in flow/config.mk
 0.20 ns, and the release target of 0.40 ns at sign-off rests on the routed repair, which took run
 21 from +0.002 to +0.438 ns. These bands were committed before the final run of release 1.3 and are
 not changed after it.
+
+Run 22
+~~~~~~
+
+Run 22, the final run of issue 34 (runs/signoff_run22.rst), ran with the bands above, committed in
+b5725f8 before it, and the margins of flow/config.mk unchanged. Its figures from make flow-figures,
+func at ss_100C_1v60 alone, with the loss from each stage to the routed design before its repair
+(+0.337 ns), for the worst path and for the basis class on which the bands were derived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - loss (ns)
+     - basis WNS (ns)
+     - basis loss (ns)
+     - band (ns)
+     - held
+   * - placement
+     - +0.521
+     - 0.184
+     - +0.652
+     - 0.315
+     - 0.50
+     - yes
+   * - post-tree
+     - +0.502
+     - 0.165
+     - +0.508
+     - 0.171
+     - 0.35
+     - yes
+   * - global route
+     - +0.188
+     - -0.149
+     - +0.251
+     - -0.086
+     - 0.20
+     - yes
+   * - routed before repair
+     - +0.337
+     -
+     - +0.337
+     -
+     -
+     -
+   * - after the repair (sign-off)
+     - +0.305
+     -
+     - +0.355
+     -
+     -
+     -
+
+The routed repair's band covers the difference between its own reading and sign-off's. Its two
+passes read -0.449 ns in the flow SDC, on the hresetn paths through the test_mode bypass that only
+the flow SDC has. The stage script (scripts/stage_timing.tcl), run by hand after the run on the
+second pass's database and its own extraction with the sign-off SDC (func, ss), read +0.303 ns, and sign-off +0.305 ns, so the repair was 0.002 ns
+pessimistic and its band of 0.05 ns held. Every band held.
+
+The release target of 0.40 ns at sign-off was not met: sign-off read +0.305 ns, on an SRAM read
+path of the line buffer (bank 1 slice 2's dout1[23] to its capture register), a class that read
++0.584 ns on the routed database before the repair. The routed repair, which was to lift the design
+from the routed +0.337 ns to the target, lost 0.032 ns instead and did not work on that path:
+its setup repair takes the endpoints below its 0.45 ns margin in order of slack, and in the debug
+output of a trial on the first pass's database it printed "Endpoint slack -0.472 meets slack
+margin 0.450, done" at the first endpoint that the sign-off SDC also has (bank 2 slice 2's read
+path, whose own slack was +0.200 ns there) and made no move on it or on any endpoint after it;
+-0.472 ns was the flow SDC's worst slack at that point. Run 21's repair lifted its routed
++0.002 ns to +0.438 ns; why the same step ended here was not traced further.
