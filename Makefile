@@ -143,6 +143,11 @@ $(ANTENNA_GATES_DONE): $(ECO_DONE)
 	touch $@
 
 # port registers that their delay chains put late at ss as extracted
+# Outside the build: run 21's layout needed it (commit 07ab94d, where make final runs it after
+# antenna-gates; 26 chain buffers taken out). Since the tree step settles the chains on the legal
+# placement with a fitted clock wire (7796350), run 22 found no port register over its bound here and
+# nothing was changed, so make final no longer runs it. make port-trim runs it on the repaired
+# database, and a later make final finishes from its result.
 PORT_TRIM_DONE := $(RESULTS)/5_6_port_trim.done
 
 port-trim: $(PORT_TRIM_DONE)
@@ -160,7 +165,6 @@ final: tech
 	$(route_stages)
 	$(MAKE) --no-print-directory eco || echo "eco: repair on the routed database failed or was refused"
 	$(MAKE) --no-print-directory antenna-gates || echo "antenna-gates: the resized gates were refused"
-	$(MAKE) --no-print-directory port-trim || echo "port-trim: the trimmed database was refused"
 	$(ORFS) finish
 	$(MAKE) --no-print-directory gds-merge-check
 
