@@ -3,13 +3,13 @@ lens_deconv integration manual
 
 ``lens_deconv`` is delivered to the chip as a hard block on sky130_fd_sc_hd. It is a rectangle of 3238.26 x 2158.84 um with its signal pins on the die edge on met2 and met3, its own routing on met1 to met4, and its supply straps on met5 on the chip's strap tracks. It contains ten SRAM macros, eight scan chains and two clock trees, one for ``pix_clk`` and one for ``hclk``. What is seen at its ports and registers is specified in the lens_deconv interface manual, and its structure in the lens_deconv plan.
 
-The views are those that ``make views`` built inside run 21, the final run of release 1.3, from its routed database after the repair on that database and the stages antenna-gates and port-trim. Run 21 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with an empty build folder, on 12 threads, started from commit e1b802a and restarted from its routed database at 5fc17ca and at 07ab94d, which change only the stages after detailed route. Its RTL is that of 3a3f6e3 (issue 30's mends). Release 1.2's views are those of run 19 (commit 57ea0be) and release 1.0's those of run 14 (commit 003b838), each rebuilt from a checkout of its commit.
+The views are those that ``make views`` built inside run 22, the final run of release 1.3, from its routed database after the two passes of the repair on that database and the stage antenna-gates. Run 22 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with an empty build folder, on 12 threads, placed at 7a8fb32, run from the tree step at 3a1dbdb and continued from its routed database at adb50f4 and 392c2fc, which change only the repair on the routed database. Its RTL is that of 3a3f6e3 (issue 30's mends). Run 21 (commit 07ab94d) was release 1.3's earlier final run. Release 1.2's views are those of run 19 (commit 57ea0be) and release 1.0's those of run 14 (commit 003b838), each rebuilt from a checkout of its commit.
 
-The sign-off of run 21 ends with ``SIGNOFF PASS lens_deconv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Its lock check compared the locked limits and passed. Setup and hold are met at every corner in both modes (setup +0.438 ns at ss_100C_1v60, hold +0.050 ns at ff_n40C_1v95), and no pin is over its transition, capacitance or fanout limit. One of the project's own checks failed in the same make, which therefore ended with exit status 2. It is listed as open in signoff/pending:
+The sign-off of run 22 ends with ``SIGNOFF PASS lens_deconv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. Its lock check compared the locked limits and passed. Setup and hold are met at every corner in both modes (setup +0.305 ns at ss_100C_1v60, hold +0.051 ns at ff_n40C_1v95), and no pin is over its transition, capacitance or fanout limit. One of the project's own checks failed in the same make, which therefore ended with exit status 2. It is listed as open in signoff/pending:
 
-- the flow figures, with wire delay within 10% of extraction on 679 of the 2,003 nets over 300 um (33.9%), and the global-route WNS of -0.461 ns against +0.002 ns on the routed database before its repair (0.463 ns apart, over its 0.3 ns target).
+- the flow figures, with wire delay within 10% of extraction on 675 of the 2,001 nets over 300 um (33.7%) against 90%. The other flow figure is met: the global-route WNS of +0.188 ns lies 0.149 ns from the +0.337 ns of the routed database before its repair (at most 0.3 ns), and every setup guard band held.
 
-The block therefore passes every check of the sign-off command, but it does not yet meet every requirement and is not signed off. The other own checks passed on run 21: the repair's own check (its second pass), the scan shift simulation, the four-state reset simulation in both release orders, the clock-tree transition check, the scan enable window, the floorplan check, the pin-stage check and ``make views``. The clock-tree transition check found none of the 9,791 clock-tree pins over 0.5 ns at any corner in either mode, with the worst at 0.469 ns at ss_100C_1v60, 0.303 ns at tt_025C_1v80 and 0.224 ns at ff_n40C_1v95. The sections on the supply straps, the chain ends, the paths read after the figures table and open nets below still give run 19's figures, which were not measured again on run 21. Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
+The block therefore passes every check of the sign-off command, but it does not yet meet every requirement and is not signed off. The other own checks passed on run 22: the repair's own check (its second pass), the scan shift simulation, the four-state reset simulation in both release orders, the clock-tree transition check, the scan enable window, the port arrival by stage, the floorplan check, the pin-stage check and ``make views``. The clock-tree transition check found none of the 9,746 clock-tree pins over 0.5 ns at any corner in either mode, with the worst at 0.473 ns at ss_100C_1v60, 0.305 ns at tt_025C_1v80 and 0.226 ns at ff_n40C_1v95. The sections on the supply straps, the chain ends, the paths read after the figures table and open nets below still give run 19's figures, which were not measured again on runs 21 and 22. Every figure in this manual names the run it comes from. Every timing figure rests on the SRAMs' typical-only Liberty views and is therefore an estimate.
 
 Views
 -----
@@ -129,7 +129,7 @@ The straps are those of the abstract of run 19. Every strap runs from x = 0 to x
 
 The abstract of run 19 also has two short rows of ``VSS`` met5 stripes inside the outline, centred at y = 35.7 and 2102.9 um and running from x = 10.12 to 2250.8 um in four pieces each. They reach neither edge, lie off the chip's strap tracks and need no connection from the chip, and the keep-out covers them.
 
-The requirements allow 2% static drop on each rail for the block's own share. The sign-off of run 21 finds the drops below at tt_025C_1v80 with the workload's activity, 7 mW for each line-buffer SRAM and 1 mW for the coefficient SRAM, fed at the strap ends (48 points on ``VDD``, 46 on ``VSS``). The block's power in that analysis is 151.3 mW. Both are estimates, because the SRAMs' power is only what their views and those two figures give.
+The requirements allow 2% static drop on each rail for the block's own share. The sign-off of run 22 finds the drops below at tt_025C_1v80 with the workload's activity, 7 mW for each line-buffer SRAM and 1 mW for the coefficient SRAM, fed at the strap ends (48 points on ``VDD``, 46 on ``VSS``). The block's power in that analysis is 151.6 mW. Both are estimates, because the SRAMs' power is only what their views and those two figures give.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +263,7 @@ sdc/lens_deconv_func.sdc and sdc/lens_deconv_shift.sdc are generated from the bl
 
 They leave out the block's own on-chip variation, the SRAM derates, the transition and fanout limits, and the driving cell and load, because the chip sets its own and the block's are already in the models. ``set_propagated_clock`` is left to the chip as well. The reference pin that the block's SDC uses for the mean arrival is an internal pin and cannot appear in a chip constraint, so the budgets are moved to the clock pin as above. The sign-off of the block keeps using constraints/func.sdc and constraints/shift.sdc.
 
-On run 21 the ``func`` file holds, for example, ``set_input_delay -max 10.143`` on the pixel inputs (5.0 + 5.143), ``set_output_delay -max 2.957`` on the pixel outputs (8.1 - 5.143) and ``set_output_delay -min -1.924`` on them (0.0 - 1.924).
+On run 22 the ``func`` file holds, for example, ``set_input_delay -max 10.062`` on the pixel inputs (5.0 + 5.062), ``set_output_delay -max 3.038`` on the pixel outputs (8.1 - 5.062) and ``set_output_delay -min -1.900`` on them (0.0 - 1.900).
 
 Timing models
 -------------
@@ -281,7 +281,7 @@ The chip's sign-off timing must therefore read the block flat, from lens_deconv.
 Test
 ----
 
-Full scan uses eight chains. Chains 0 to 6 hold the 4782 ``pix_clk`` flops (684 in chain 0 and 683 in each of the others) and chain 7 the 436 ``hclk`` flops, so no chain changes clock (run 21). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly, and it must be held at 1 through the whole test. ``scan_en`` changes only between a shift and a capture, and the tester must change it 8 to 10 ns after an edge of the shift clocks at the pins. The block bounds its distribution from the port to every scan flop and clock gate to 12.5 ns (set_max_delay in ``shift``, timed by sign-off), so it settles at every one of them within 22.5 ns of that edge, before the next edge at 40 ns. It has no port budget against the clocks: as one, it would make every scan flop a port register, held to the mean clock arrival. The window's setup and hold against each flop's own clock arrival are timed by make scan-en-timing at each corner on sign-off's parasitics. The flow repairs the hold of ``scan_en`` and ``test_mode`` against both clocks. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains are stitched by placement, and each starts and ends on a flop with no clock gate ahead of it, so that the balancing of the port registers in the clock tree can move it. The scan shift simulation (make scan-sim) passes through every chain on the final netlist of run 21, 5218 flops with no miss.
+Full scan uses eight chains. Chains 0 to 6 hold the 4782 ``pix_clk`` flops (684 in chain 0 and 683 in each of the others) and chain 7 the 436 ``hclk`` flops, so no chain changes clock (runs 21 and 22). ``scan_in[n]`` feeds chain ``n`` and ``scan_out[n]`` is its last flop. In ``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly, and it must be held at 1 through the whole test. ``scan_en`` changes only between a shift and a capture, and the tester must change it 8 to 10 ns after an edge of the shift clocks at the pins. The block bounds its distribution from the port to every scan flop and clock gate to 12.5 ns (set_max_delay in ``shift``, timed by sign-off), so it settles at every one of them within 22.5 ns of that edge, before the next edge at 40 ns. It has no port budget against the clocks: as one, it would make every scan flop a port register, held to the mean clock arrival. The window's setup and hold against each flop's own clock arrival are timed by make scan-en-timing at each corner on sign-off's parasitics. The flow repairs the hold of ``scan_en`` and ``test_mode`` against both clocks. In functional use both must be held at 0, and ``scan_out`` is then not defined. The chains are stitched by placement, and each starts and ends on a flop with no clock gate ahead of it, so that the balancing of the port registers in the clock tree can move it. The scan shift simulation (make scan-sim) passes through every chain on the final netlist of run 21, 5218 flops with no miss.
 
 .. list-table::
    :header-rows: 1
@@ -334,12 +334,12 @@ Full scan uses eight chains. Chains 0 to 6 hold the 4782 ``pix_clk`` flops (684 
 
 The chain ends are those of the flow's scan_chains.rpt in run 19. The offsets are their clock arrivals less their clock's mean arrival at ss_100C_1v60, in the ``func`` timing of the sign-off of run 19. Every end lies within sign-off's port skew limit, and the first flop of chain 0, a pin-stage register, lies outside the 0.15 ns of the flow's balancing.
 
-The ``shift`` mode of run 21 meets setup and hold at every corner in sign-off. Its worst hold is +0.050 ns at ff_n40C_1v95, inside the line buffer's capture registers, and its worst setup +3.632 ns at ss_100C_1v60, on the 12.5 ns bound of ``pix_rst_n``. The ``scan_en`` window of 8 to 10 ns after an edge keeps at least +25.905 ns of setup and +3.524 ns of hold at ss_100C_1v60 over all 5,315 scan enable pins (make scan-en-timing).
+The ``shift`` mode of run 22 meets setup and hold at every corner in sign-off. Its worst hold is +0.051 ns at ff_n40C_1v95, inside ``u_ahb_regs`` (a gain word to its snapshot register's scan input), and its worst setup +3.885 ns at ss_100C_1v60, on the 12.5 ns bound of ``pix_rst_n``. The ``scan_en`` window of 8 to 10 ns after an edge keeps at least +25.747 ns of setup and +3.478 ns of hold at ss_100C_1v60 over all 5,315 scan enable pins (make scan-en-timing).
 
 Figures
 -------
 
-Made by ``make views`` inside run 21 on its final database (build/flow), with the ``func`` SDC without its driving cell and the views' own extraction (timing/CORNER.txt in the views' folder). The sign-off rows come from the sign-off of run 21 on the same database, with the driving cell and sign-off's own extraction. Each slack row is the worst of every check of its kind, recovery and removal included.
+Made by ``make views`` inside run 22 on its final database (build/flow), with the ``func`` SDC without its driving cell and the views' own extraction (timing/CORNER.txt in the views' folder). The sign-off rows come from the sign-off of run 22 on the same database, with the driving cell and sign-off's own extraction. Each slack row is the worst of every check of its kind, recovery and removal included.
 
 .. list-table::
    :header-rows: 1
@@ -349,45 +349,45 @@ Made by ``make views`` inside run 21 on its final database (build/flow), with th
      - tt_025C_1v80
      - ff_n40C_1v95
    * - mean clock arrival, ``pix_clk``
-     - 5.143 ns
-     - 2.886 ns
-     - 1.924 ns
+     - 5.062 ns
+     - 2.847 ns
+     - 1.900 ns
    * - mean clock arrival, ``hclk``
-     - 2.016 ns
-     - 1.117 ns
-     - 0.752 ns
+     - 2.003 ns
+     - 1.111 ns
+     - 0.748 ns
    * - setup slack, ``func``
-     - +0.438 ns
-     - +2.007 ns
-     - +2.488 ns
+     - +0.284 ns
+     - +2.005 ns
+     - +2.487 ns
    * - hold slack, ``func``
-     - +0.189 ns
-     - +0.100 ns
-     - +0.050 ns
+     - +0.180 ns
+     - +0.109 ns
+     - +0.051 ns
    * - mean clock arrival, ``pix_clk``, sign-off
-     - 5.244 ns
-     - 2.941 ns
-     - 1.961 ns
+     - 5.163 ns
+     - 2.902 ns
+     - 1.937 ns
    * - mean clock arrival, ``hclk``, sign-off
-     - 2.137 ns
-     - 1.183 ns
-     - 0.795 ns
+     - 2.126 ns
+     - 1.178 ns
+     - 0.792 ns
    * - setup slack, ``func``, sign-off
-     - +0.438 ns
-     - +1.855 ns
-     - +2.390 ns
+     - +0.305 ns
+     - +1.851 ns
+     - +2.386 ns
    * - hold slack, ``func``, sign-off
-     - +0.240 ns
-     - +0.127 ns
-     - +0.050 ns
+     - +0.245 ns
+     - +0.109 ns
+     - +0.051 ns
    * - setup slack, ``shift``, sign-off
-     - +3.632 ns
-     - +7.656 ns
-     - +9.415 ns
+     - +3.885 ns
+     - +7.761 ns
+     - +9.480 ns
    * - hold slack, ``shift``, sign-off
-     - +0.341 ns
-     - +0.127 ns
-     - +0.050 ns
+     - +0.245 ns
+     - +0.109 ns
+     - +0.051 ns
 
 The port SDC takes the ss_100C_1v60 and ff_n40C_1v95 arrivals of the first two rows. Sign-off, with its driving cell and its own extraction, puts the mean arrivals 0.04 to 0.12 ns later. The views' logs give only the figures of the table, so the paths below were read from an OpenSTA session with the views' SDC, Liberty files and SPEF on the final database of run 19, run after run 19 and outside ``make views``.
 

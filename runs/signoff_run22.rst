@@ -162,6 +162,10 @@ to 1.06 ns late as extracted; no stage from the tree on repairs paths from those
 routed design does not have; the tree step's settling of the delay chains on the
 legal placement and its fitted clock wire (7796350) made that.
 
+After the run, 51438ba took port-trim out of make final, since on run 22 it changed nothing and
+wrote no database; make final now builds run 22's final database from the same repaired one. The
+stage stays as make port-trim.
+
 Not met or not done
 -------------------
 

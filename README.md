@@ -2,54 +2,55 @@
 
 `lens_deconv` is a lens-aberration deconvolution engine for the pixel pipeline of a machine-vision image processor. It sharpens a 12-bit monochrome stream of 1280 x 800 at 60 frames/s, one pixel per clock at 80 MHz, with three field-varying 7 x 7 correction kernels, a noise-scaled gain and a clamp to the local range. Settings and an 11 x 8 coefficient map are written over AHB-Lite. It is built on sky130_fd_sc_hd with OpenROAD-flow-scripts and the project's own hooks, with ten SRAM macros and about 44,000 cells.
 
-![routed layout of run 21](runs/layout_run21.png)
+![routed layout of run 22](runs/layout_run22.png)
 
-Run 21's routed layout, release 1.3, with the line-buffer SRAMs in three rows of three, the coefficient SRAM in the south-east, cells in blue and clock trees in red.
+Run 22's routed layout, release 1.3, with the line-buffer SRAMs in three rows of three, the coefficient SRAM in the south-east, cells in blue and clock trees in red.
 
 ## Release
 
-Release 1.3 is the release: the design and flow of commit 07ab94d, with its figures from run 21, `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build/ on 12 threads and the lock compared (runs/signoff_run21.rst). Run 21 started from e1b802a and was restarted twice from its routed database after the clone was fast-forwarded to commits that change only the stages after detailed route (5fc17ca: the routed repair in two passes; 07ab94d: the stages antenna-gates and port-trim and the crossings of the resets in shift). It ended in **SIGNOFF PASS** for lens_deconv in both modes at every corner (29 passed). Every own check passed but the flow figures. `signoff run --release` on its database passed every check, the lock and the record among them (SIGNOFF PASS, 30 passed; runs/release_run21.rst). The RTL is that of 3a3f6e3, which mends issue 30's three faults (BUSY through a frame start, the bus reset at the commit crossing, the registered frame events) and passes its bench with the new tests, coverage and mutants. The design is **not signed off**, because both flow figures are missed on run 21 (below).
+Release 1.3 is the release, with run 22 as its final run: release 1.3's RTL (3a3f6e3) on the flow of commit 392c2fc, `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build/ on 12 threads, the lock compared (runs/signoff_run22.rst). Run 22 placed at 7a8fb32 and ran from the tree step at 3a1dbdb; its first sign-off failed on one net that the routed repair had routed again over the slew limit, and it was continued from its routed database at adb50f4 and 392c2fc, which change only the routed repair. It ended in **SIGNOFF PASS** for lens_deconv in both modes at every corner (29 passed), with the global-route figure met and every setup guard band held. Every own check passed but the flow figures, which miss the wire-delay figure alone. The design is **not signed off**, because the wire-delay figure is missed (below). Setup at ss is +0.305 ns, below run 21's +0.438 ns and below the release target of 0.40 ns in the guard-band record (runs/margins.rst, Run 22). No `signoff run --release` was made on run 22's database.
 
-Release 1.2 (commit 57ea0be, run 19, runs/signoff_run19.rst and runs/release_run19.rst) was the release until run 21, and release 1.0 (commit 003b838, run 14) before it; each is rebuilt from a checkout of its commit with `make signoff`. Run 20, the first final run of 1.3, failed sign-off; its record says why and what was mended (runs/signoff_run20.rst). The stages that no longer act on run 21's layout stay in the flow, where they do nothing when nothing is over their limits; no script of an ECO or metal change is left outside the flow.
+Run 21 (commit 07ab94d, runs/signoff_run21.rst and runs/release_run21.rst), release 1.3's first final run, passed sign-off too, but missed the global-route figure (0.463 ns apart) and the placement guard band (0.519 ns against 0.15), because the pixel input registers' delay chain from the clock trunk was set on placement parasitics and trimmed only on the routed database. make port-trim, the stage that trimmed it, found nothing over its bound on run 22, and make final no longer runs it; it stays in the tree as `make port-trim` and runs in the build at 07ab94d. Release 1.2 (commit 57ea0be, run 19) and release 1.0 (commit 003b838, run 14) came before; each is rebuilt from a checkout of its commit with `make signoff`. Run 20, the first try at 1.3, failed sign-off (runs/signoff_run20.rst).
 
 ## Targets and results
 
-| target | limit | run 19 (release 1.2, commit 57ea0be) | run 21 (release 1.3, commit 07ab94d) |
+| target | limit | run 21 (release 1.3, commit 07ab94d) | run 22 (release 1.3, commit 392c2fc) |
 |---|---|---|---|
 | pixel rate | 80 Mpixel/s, one pixel a clock | 1.0 pixel a clock at 12.5 ns (bench, test=workload) | 1.0 pixel a clock at 12.5 ns (bench, test=workload) |
 | latency | at most 3 lines + 24 clocks | 3 lines + 18 clocks | 3 lines + 18 clocks |
-| size | about 40,000 cells, ten SRAMs | 44,148 cells at synthesis, 409,720 um2 of cells | 44,170 cells at synthesis, 431,306 um2 of cells |
-| outline | fixed at RTL freeze: 3238.26 x 2158.84 um | 6,990,885 um2, goal met; floorplan check 0 findings, pin stage within 50 um (worst 32.7 um) | 6,990,885 um2, goal met; floorplan check 0 findings, pin stage within 50 um (worst 32.9 um) |
-| setup, func, every corner | no negative slack | +0.470 ns at ss, +2.172 ns at tt, +2.859 ns at ff | +0.438 ns at ss, +2.261 ns at tt, +2.917 ns at ff |
-| hold, every corner and mode | no negative slack | +0.047 ns at ff, func and shift | +0.050 ns at ff, func and shift |
-| scan enable in shift | settled within the shift period | not timed (held by case analysis) | bounded to 12.5 ns from the port (sign-off); tester window 8 to 10 ns after the edge: setup +25.905 ns, hold +3.524 ns at ss over all 5,315 pins (make scan-en-timing) |
-| registers on port paths | within the port skew limit of the mean clock arrival | 0.307 ns at ss (pix_clk, 0 of 62 over), 0.149 ns (hclk) | 0.317 ns at ss (pix_clk, 0 of 61 over), 0.175 ns (hclk) |
-| clock pin transition | 150 ps at tt_025C_1v80 | 114.4 ps | 115.6 ps |
-| clock tree transition (own check) | 0.5 ns at every pin of the tree | 0 of 9,060 pins over; worst 0.455 ns at ss, 0.296 ns at tt, 0.217 ns at ff | 0 of 9,791 pins over; worst 0.469 ns at ss, 0.303 ns at tt, 0.224 ns at ff |
-| transition, capacitance, fanout | 1.0 ns, Liberty capacitance, 20 | met at every corner and mode; worst SRAM output 23.9 fF; fanout at most 20 | met at every corner and mode; worst SRAM output 20.9 fF; fanout at most 20 |
-| static IR drop | 2% a rail | 0.71% on VDD (12.9 mV), 0.56% on VSS (10.0 mV) | 0.74% on VDD (13.2 mV), 0.58% on VSS (10.4 mV) |
-| power | (reported) | 145.6 mW at tt | 151.3 mW at tt with the workload's activity |
-| DRC, LVS | clean | DRC 0, LVS matched, 0 open nets | DRC 0, LVS matched, 0 of 52,887 nets open |
+| size | about 40,000 cells, ten SRAMs | 44,170 cells at synthesis, 431,306 um2 of cells | 44,170 cells at synthesis, 434,302 um2 of cells |
+| outline | fixed at RTL freeze: 3238.26 x 2158.84 um | 6,990,885 um2, goal met; floorplan check 0 findings, pin stage within 50 um (worst 32.9 um) | 6,990,885 um2, goal met; floorplan check 0 findings, pin stage within 50 um (worst 32.9 um) |
+| setup, func, every corner | no negative slack | +0.438 ns at ss, +2.261 ns at tt, +2.917 ns at ff | +0.305 ns at ss, +2.272 ns at tt, +2.917 ns at ff |
+| hold, every corner and mode | no negative slack | +0.050 ns at ff, func and shift | +0.051 ns at ff, func and shift |
+| scan enable in shift | settled within the shift period | bounded to 12.5 ns from the port (sign-off); tester window 8 to 10 ns after the edge: setup +25.905 ns, hold +3.524 ns at ss over all 5,315 pins (make scan-en-timing) | bounded to 12.5 ns from the port (sign-off); tester window: setup +25.747 ns, hold +3.478 ns at ss over all 5,315 pins (make scan-en-timing) |
+| registers on port paths | within the port skew limit of the mean clock arrival | 0.317 ns at ss (pix_clk, 0 of 61 over), 0.175 ns (hclk) | 0.307 ns at ss (pix_clk, 0 of 61 over), 0.180 ns (hclk) |
+| clock pin transition | 150 ps at tt_025C_1v80 | 115.6 ps | 115.0 ps |
+| clock tree transition (own check) | 0.5 ns at every pin of the tree | 0 of 9,791 pins over; worst 0.469 ns at ss, 0.303 ns at tt, 0.224 ns at ff | 0 of 9,746 pins over; worst 0.473 ns at ss, 0.305 ns at tt, 0.226 ns at ff |
+| transition, capacitance, fanout | 1.0 ns, Liberty capacitance, 20 | met at every corner and mode; worst SRAM output 20.9 fF; fanout at most 20 | met at every corner and mode; worst SRAM output 21.2 fF; fanout at most 20 |
+| static IR drop | 2% a rail | 0.74% on VDD (13.2 mV), 0.58% on VSS (10.4 mV) | 0.74% on VDD (13.2 mV), 0.58% on VSS (10.4 mV) |
+| power | (reported) | 151.3 mW at tt with the workload's activity | 151.6 mW at tt with the workload's activity |
+| DRC, LVS | clean | DRC 0, LVS matched, 0 of 52,887 nets open | DRC 0, LVS matched, 0 of 53,178 nets open |
 | antenna | clean | 0 nets over the ratio | 0 nets over the ratio |
-| scan | eight chains | 682 to 683 flops on pix_clk, 432 on hclk; shift simulation passes (5,211 flops) | 683 to 684 flops on pix_clk, 436 on hclk; shift simulation passes through all 8 chains (5,218 flops, 0 misses) |
-| four-state reset | no unknown output after reset | passes, either reset released first | passes, either reset released first (make fourstate) |
-| global-route WNS against extraction | within 0.3 ns | +0.233 ns against +0.466 ns, 0.233 ns apart (met) | -0.461 ns against +0.002 ns, 0.463 ns apart (**missed**) |
-| wire delay of nets over 300 um | 90% within 10% of extraction | 33.8% (512 of 1,516, **missed**) | 33.9% (679 of 2,003, **missed**) |
-| hand-off views | built by make views | every view built | every view built (GDS, abstract, netlists, SPEF and Liberty at three corners, port SDC for both modes) |
+| scan | eight chains | 683 to 684 flops on pix_clk, 436 on hclk; shift simulation passes through all 8 chains (5,218 flops, 0 misses) | the same chains; shift simulation passes through all 8 (5,218 flops, 0 misses) |
+| four-state reset | no unknown output after reset | passes, either reset released first (make fourstate) | passes, either reset released first (make fourstate) |
+| global-route WNS against extraction | within 0.3 ns | -0.461 ns against +0.002 ns, 0.463 ns apart (**missed**) | +0.188 ns against +0.337 ns, 0.149 ns apart (met) |
+| setup guard bands (placement, post-tree, global route, routed repair) | set from earlier runs' drift and frozen before the final run; the final run's drift within each band | bands 0.15, 0.10, 0.00, 0.05 ns; losses to the routed design 0.519, -0.090, -0.463 ns (placement **missed**); repair pessimistic | bands 0.50, 0.35, 0.20, 0.05 ns (committed in b5725f8 before the run); losses 0.184, 0.165, -0.149 ns, repair 0.002 ns pessimistic (held) |
+| wire delay of nets over 300 um | 90% within 10% of extraction | 33.9% (679 of 2,003, **missed**) | 33.7% (675 of 2,001, **missed**) |
+| hand-off views | built by make views | every view built (GDS, abstract, netlists, SPEF and Liberty at three corners, port SDC for both modes) | every view built (the same set) |
 
-Run 21's figures are from runs/signoff_run21.rst and run 19's from runs/signoff_run19.rst. The SRAM views are typical only, so every timing figure that rests on them is an estimate. The flow figures come from the stage script, which reads the parasitics before the SDC as sign-off does (runs/correlation.rst). On run 21 the stage script timed setup at placement, post-tree, global route, detailed route and after the repair at +0.521, -0.088, -0.461, +0.002 and +0.438 ns (func, ss): the worst paths from post-tree to global route start at the pixel input registers, whose delay chain from the trunk was trimmed only on the routed database (make port-trim). The stage guard bands were not derived again for run 21.
+Run 22's figures are from runs/signoff_run22.rst and run 21's from runs/signoff_run21.rst; the bands and losses are in runs/margins.rst. The SRAM views are typical only, so every timing figure that rests on them is an estimate. The flow figures come from the stage script, which reads the parasitics before the SDC as sign-off does (runs/correlation.rst). On run 22 the stage script timed setup at placement, post-tree, global route, detailed route and after the repair at +0.521, +0.502, +0.188, +0.337 and +0.305 ns (func, ss). Each pix_clk port register's clock arrival against the mean after the tree now lies within -0.24 to +0.11 ns of its arrival on the routed design (make port-arrival; run 22 ends at +0.307 ns at sign-off), where on run 21 those registers read up to +1.05 ns after the tree, at global route and routed, and +0.317 ns only after make port-trim.
 
 ## Release 1.3
 
 Release 1.3 mends the three RTL faults of issue 30 after freeze, at 3a3f6e3, with throughput and latency unchanged. BUSY keeps its value through the first clock of a frame start that ends a running frame. The commit side takes `hresetn` as a synchronous clear from a two-stage sample (write decode, staged settings, coefficient port 0, snapshot clear), the commit request takes the pixel reset from a register, and the snapshot is cleared for both resets only when both were seen at two edges. The frame events pass a register on `pix_clk` before the status flags. The bench tests busy, reset_release, commit_reset and event_reset fail on 275bec6 and pass on 3a3f6e3 (runs/rtl_verification.rst).
 
-`scan_en` is now bounded in `shift` by 12.5 ns from its port, and its tester window by make scan-en-timing (integration manual, Test). The flow builds a scan enable tree before the placement repair (546 buffers in 3 levels to 5,315 pins), drives port registers that the tree leaves late from the clock trunk, repairs clock nets on the routed database, repairs in two passes, and ends with the stages antenna-gates and port-trim (plan, Clock trees).
+`scan_en` is now bounded in `shift` by 12.5 ns from its port, and its tester window by make scan-en-timing (integration manual, Test). The flow builds a scan enable tree before the placement repair (546 buffers in 3 levels to 5,315 pins), drives port registers that the tree leaves late from the clock trunk through delay chains that it settles on the legal placement with a clock wire fitted to routed clock nets, repairs clock nets on the routed database, repairs the routed database in up to two passes (a second whenever the first leaves pins that sign-off counts), and ends with the stage antenna-gates (plan, Clock trees).
 
-| figure | release 1.2: run 19 (commit 57ea0be) | release 1.3: run 21 (commit 07ab94d) |
-|---|---|---|
-| worst setup path at ss | `pix_out_ready` to `write_pointer[5]`, +0.470 ns | a basis convolver operand to its adder tree, +0.438 ns |
-| cells at synthesis | 44,148 | 44,170 |
-| routed repair | one pass, 816 cells | two passes, 1,169 and 51 cells; antenna-gates 1 gate, port-trim 26 chain buffers |
+| figure | release 1.2: run 19 (commit 57ea0be) | release 1.3: run 21 (commit 07ab94d) | release 1.3: run 22 (commit 392c2fc) |
+|---|---|---|---|
+| worst setup path at ss | `pix_out_ready` to `write_pointer[5]`, +0.470 ns | a basis convolver operand to its adder tree, +0.438 ns | bank 1 slice 2's read data to its capture register, +0.305 ns |
+| cells at synthesis | 44,148 | 44,170 | 44,170 |
+| routed repair | one pass, 816 cells | two passes, 1,169 and 51 cells; antenna-gates 1 gate, port-trim 26 chain buffers | two passes, 1,601 and 444 cells; antenna-gates 1 gate; port-trim changed nothing |
 
 ### Release 1.2
 
@@ -72,13 +73,13 @@ The guard bands were compared with trial c18's drift before run 19: placement lo
 
 ## What is open
 
-signoff/pending lists one open item, the flow figures. On run 21 both are missed: global route read -0.461 ns against +0.002 ns extracted on the routed database before its repair (0.463 ns apart; runs 17 to 19 met it), because the pixel input registers' delay chain from the trunk, set on placement parasitics, made them launch late until make port-trim shortened it on the routed database; the wire-delay figure is missed on every final run (run 21: 33.9%), which no set of layer values moves past 35.8%; on run 17 the estimate set 56% of its spread and the extraction's lumping of coupling 30% (runs/correlation.rst).
+signoff/pending lists one open item, the wire-delay flow figure: on run 22, 675 of 2,001 nets over 300 um (33.7%) have their global-route wire delay within 10% of extraction, against 90%. It is missed on every final run, and no set of layer values moves it past 35.8%; on run 17 the estimate set 56% of its spread and the extraction's lumping of coupling 30% (runs/correlation.rst). The global-route figure and the guard bands, missed on run 21, are met on run 22.
 
 Known limitations:
 
-- The port tap delays the pixel input registers with a chain of clkbuf_2 cells to the mean on placement parasitics, but the chain is cells and the tree mostly wire: as extracted the chain ran 0.74 to 1.06 ns late at ss and 0.16 to 0.28 ns at ff on run 21, which the routed stage make port-trim mends by taking chain buffers out (to +0.317 ns at ss at sign-off). A chain set on extracted parasitics, or a tree branch of its own, was not tried.
+- Setup at ss is +0.305 ns on run 22, below run 21's +0.438 ns and the guard-band record's release target of 0.40 ns. The worst paths are the line buffer's SRAM read paths (+0.584 ns on the routed database before the repair). The routed repair's setup repair made no move on any path that sign-off times: in its debug output it ended at the first such endpoint with "meets slack margin, done", printing the flow SDC's worst slack (-0.472 ns, on the `hresetn` bypass paths below). Why it did lift run 21's design (+0.002 to +0.438 ns) was not traced (runs/margins.rst, Run 22). One SRAM output (bank 2 slice 2's dout1[11]) got 18 diodes at global route, and the repair then put a buffer at that pin.
 - `scan_en`'s hold is not timed by sign-off (set_false_path -hold from the port, as for the resets); the project's own check times it against the tester's 8 to 10 ns window at each corner. The tester must keep that window.
-- The routed repair's diode rounds can load long nets past the slew limit (run 21's first pass: 20 pins on two nets), which its second pass mends; a repair pass that misses twice is refused.
+- The routed repair routes nets again after it has judged their slew: run 22's first pass routed one net again at 2.4 kohm against 0.7 kohm (7 pins over the slew limit), and run 21's first pass loaded two long nets with diodes (20 pins). A first pass that leaves such pins goes to a second pass, which mended both; a second pass that is refused falls back to the first, which sign-off then judges. The second pass removes no buffer, since its incremental global route stopped on that move on run 22 (GRT-0703).
 - In the flow SDC, `hresetn` reaches the registered frame events and the status flags through the test_mode bypass as a bus input, and the repairs at the tree and global route stop at -0.60 and -0.68 ns there (runs 20 and 21). Neither sign-off mode has these paths.
 - test=event_reset checks when a frame event is taken against a pixel reset, not the glitch that the event register removes, which zero-delay simulation cannot show; test=commit_reset reaches the hazard only in the same simulation step as the edge. No check times a reset against the setup window of a flop inside the design. The bench's own windows for events after `hresetn` may be one `pix_clk` edge off the plan (found by the helper that wrote event_reset, unconfirmed). The interface manual now has the collision row for `pix_rst_n` at a frame event.
 
@@ -117,11 +118,13 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its constraint, supply and floorplan checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and placement in build/flow |
-| `make final` | clock tree, routing, the routed repair (`make eco`, up to two passes), `make antenna-gates`, `make port-trim`, finish to GDS and the merge check (`make gds-merge-check`) |
-| `make signoff` | `make final`, the sign-off command and the own checks (repair check, scan shift, four-state reset, clock-tree transition, scan enable window, flow figures, floorplan, views); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make final` | clock tree, routing, the routed repair (`make eco`, up to two passes), `make antenna-gates`, finish to GDS and the merge check (`make gds-merge-check`) |
+| `make port-trim` | outside the build: shortens the port registers' delay chains on the repaired database (run 21's layout needed it; on run 22 it changed nothing) |
+| `make signoff` | `make final`, the sign-off command and the own checks (repair check, scan shift, four-state reset, clock-tree transition, scan enable window, flow figures, port arrival, floorplan, pin stage, views); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views` | the hand-off views in build/views (integration manual) |
 | `make place-reports`, `make clock-report` | placed timing and congestion, clock arrival and transition |
 | `make flow-figures` | both flow figures and the setup drift by stage |
+| `make port-arrival` | the port registers' clock arrival against the mean after the tree, at global route, routed and final |
 | `make clock-by-stage` | transition at every clock pin after the tree, at global route, routed and final |
 | `make wire-delay-split`, `make wire-spacing` | the wire-delay figure split by cause, the plan's repeater spacing |
 | `make scan-sim`, `make fourstate`, `make formal` | the own netlist simulations, the formal proofs |
@@ -148,4 +151,4 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 
 ## Run records
 
-runs/runs.csv is the table of every run and trial. Release 1.3's records are runs/signoff_run21.rst, runs/release_run21.rst and runs/signoff.csv (run 21's record; runs/signoff_run21.csv is the same), and run 20's runs/signoff_run20.rst. Release 1.2's records are runs/signoff_run19.rst, runs/release_run19.rst and runs/signoff_run19.csv. Release 1.0's are runs/signoff_run14.rst, runs/release_run14.rst and runs/signoff_run14.csv. Run 18, the first final run of 1.2, and trial c18 are in runs/signoff_run18.rst and runs/release_run18.rst, and release 1.1's runs in runs/signoff_run15.rst, runs/signoff_run16.rst, runs/signoff_run17.rst and runs/release_run17.rst. The trials are in runs/long_wires.rst, runs/clock_tree.rst, runs/pin_stage.rst and runs/correlation.rst, the guard bands in runs/margins.rst and the CI dry runs in runs/ci.rst.
+runs/runs.csv is the table of every run and trial. Release 1.3's records are runs/signoff_run22.rst and runs/signoff.csv (run 22's record; runs/signoff_run22.csv is the same) for its final run, runs/signoff_run21.rst, runs/release_run21.rst and runs/signoff_run21.csv for run 21, and runs/signoff_run20.rst for run 20. Release 1.2's records are runs/signoff_run19.rst, runs/release_run19.rst and runs/signoff_run19.csv. Release 1.0's are runs/signoff_run14.rst, runs/release_run14.rst and runs/signoff_run14.csv. Run 18, the first final run of 1.2, and trial c18 are in runs/signoff_run18.rst and runs/release_run18.rst, and release 1.1's runs in runs/signoff_run15.rst, runs/signoff_run16.rst, runs/signoff_run17.rst and runs/release_run17.rst. The trials are in runs/long_wires.rst, runs/clock_tree.rst, runs/pin_stage.rst and runs/correlation.rst, the guard bands in runs/margins.rst and the CI dry runs in runs/ci.rst.
