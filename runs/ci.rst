@@ -102,6 +102,10 @@ them has a row in runs/runs.csv.
      - 22
      - passed
      - the stages after the routed repair and the shift crossings of the resets; the commit after it changes only records and the README
+   * - 30da64a
+     - 28
+     - passed
+     - beside the release run on run 22's database; the routed repair's two-pass rule and make final without port-trim (stages after placement, which CI does not run)
 
 The dry run at 01b88f5 failed in the floorplan check, and the nineteen from 1e44547 on passed.
 The CI of the landing after 275bec6 failed in the flow check on shift.sdc, where no dry run had been

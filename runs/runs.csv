@@ -82,3 +82,4 @@ release-21,commit 07ab94d (RTL 3a3f6e3),signoff --release,0.438,0.000,0.050,0,0,
 run-22a,commit 3a1dbdb (RTL 3a3f6e3; placement at 7a8fb32),signoff,0.200,0.000,0.036,0,0,433710,,signoff_run22.rst,"make signoff from a fresh clone with the lock compared; SIGNOFF FAIL (28 passed), electrical: 7 pins on net12722 at 1.169 ns at ss, a net that the routed repair's first pass routed again at 2415 ohm against 692; that pass was taken with slew 22 to 7 (no class worse); global route +0.188 against +0.337 ns routed (0.149 apart, met); port registers after the tree -0.111 to +0.143 ns of the mean"
 eco22-diag,run 22's first repair pass,routed repair (trial),,,,,,,,signoff_run22.rst,"second pass on a copy of the first pass's database with the setup repair's debug output, 3 threads: stopped with GRT-0703 at the end of its setup repair as the pass in the run had; the debug output shows no move on any endpoint that the sign-off SDC has (meets slack margin, done, at the flow SDC's -0.472 ns)"
 run-22,commit 392c2fc (RTL 3a3f6e3; run-22a's database from detailed route on),signoff,0.305,0.000,0.051,0,0,434302,,signoff_run22.rst,"run-22a continued at adb50f4 and 392c2fc, which change only the routed repair: its first pass refused by the new rule (slew 7, antenna 1 left), second pass without buffer removal taken (slew 0, clock pins 0, antennas 76 to 1); SIGNOFF PASS (29 passed); port-trim nothing changed; port skew 0.307 ns at ss; flow figures: global route 0.149 ns apart (met), wire delay 33.7% (missed); every guard band held; release target 0.40 ns missed (+0.305)"
+release-22,commit 30da64a (RTL 3a3f6e3; run-22's database),signoff --release,0.305,0.000,0.051,0,0,434302,,release_run22.rst,"signoff run --release on run 22's database in its clone; SIGNOFF PASS (30 passed; lock and record passed); 18:48 to 19:10"

@@ -164,7 +164,8 @@ legal placement and its fitted clock wire (7796350) made that.
 
 After the run, 51438ba took port-trim out of make final, since on run 22 it changed nothing and
 wrote no database; make final now builds run 22's final database from the same repaired one. The
-stage stays as make port-trim.
+stage stays as make port-trim. signoff run --release on run 22's database then passed, 30 checks
+with the lock and the record among them (runs/release_run22.rst).
 
 Not met or not done
 -------------------
@@ -175,4 +176,3 @@ Not met or not done
 - The first part's pass 1 was not run again with the new rule; the rule was applied to its
   database by hand, as the record says above. The second pass's first try and the trial were not
   repeated with buffer removal on.
-- No release run (signoff run --release) was made on run 22's database.

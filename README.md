@@ -8,7 +8,7 @@ Run 22's routed layout, release 1.3, with the line-buffer SRAMs in three rows of
 
 ## Release
 
-Release 1.3 is the release, with run 22 as its final run: release 1.3's RTL (3a3f6e3) on the flow of commit 392c2fc, `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build/ on 12 threads, the lock compared (runs/signoff_run22.rst). Run 22 placed at 7a8fb32 and ran from the tree step at 3a1dbdb; its first sign-off failed on one net that the routed repair had routed again over the slew limit, and it was continued from its routed database at adb50f4 and 392c2fc, which change only the routed repair. It ended in **SIGNOFF PASS** for lens_deconv in both modes at every corner (29 passed), with the global-route figure met and every setup guard band held. Every own check passed but the flow figures, which miss the wire-delay figure alone. The design is **not signed off**, because the wire-delay figure is missed (below). Setup at ss is +0.305 ns, below run 21's +0.438 ns and below the release target of 0.40 ns in the guard-band record (runs/margins.rst, Run 22). No `signoff run --release` was made on run 22's database.
+Release 1.3 is the release, with run 22 as its final run: release 1.3's RTL (3a3f6e3) on the flow of commit 392c2fc, `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build/ on 12 threads, the lock compared (runs/signoff_run22.rst). Run 22 placed at 7a8fb32 and ran from the tree step at 3a1dbdb; its first sign-off failed on one net that the routed repair had routed again over the slew limit, and it was continued from its routed database at adb50f4 and 392c2fc, which change only the routed repair. It ended in **SIGNOFF PASS** for lens_deconv in both modes at every corner (29 passed), with the global-route figure met and every setup guard band held. Every own check passed but the flow figures, which miss the wire-delay figure alone. The design is **not signed off**, because the wire-delay figure is missed (below). Setup at ss is +0.305 ns, below run 21's +0.438 ns and below the release target of 0.40 ns in the guard-band record (runs/margins.rst, Run 22). `signoff run --release` on its database passed every check, the lock and the record among them (SIGNOFF PASS, 30 passed; runs/release_run22.rst).
 
 Run 21 (commit 07ab94d, runs/signoff_run21.rst and runs/release_run21.rst), release 1.3's first final run, passed sign-off too, but missed the global-route figure (0.463 ns apart) and the placement guard band (0.519 ns against 0.15), because the pixel input registers' delay chain from the clock trunk was set on placement parasitics and trimmed only on the routed database. make port-trim, the stage that trimmed it, found nothing over its bound on run 22, and make final no longer runs it; it stays in the tree as `make port-trim` and runs in the build at 07ab94d. Release 1.2 (commit 57ea0be, run 19) and release 1.0 (commit 003b838, run 14) came before; each is rebuilt from a checkout of its commit with `make signoff`. Run 20, the first try at 1.3, failed sign-off (runs/signoff_run20.rst).
 
@@ -151,4 +151,4 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 
 ## Run records
 
-runs/runs.csv is the table of every run and trial. Release 1.3's records are runs/signoff_run22.rst and runs/signoff.csv (run 22's record; runs/signoff_run22.csv is the same) for its final run, runs/signoff_run21.rst, runs/release_run21.rst and runs/signoff_run21.csv for run 21, and runs/signoff_run20.rst for run 20. Release 1.2's records are runs/signoff_run19.rst, runs/release_run19.rst and runs/signoff_run19.csv. Release 1.0's are runs/signoff_run14.rst, runs/release_run14.rst and runs/signoff_run14.csv. Run 18, the first final run of 1.2, and trial c18 are in runs/signoff_run18.rst and runs/release_run18.rst, and release 1.1's runs in runs/signoff_run15.rst, runs/signoff_run16.rst, runs/signoff_run17.rst and runs/release_run17.rst. The trials are in runs/long_wires.rst, runs/clock_tree.rst, runs/pin_stage.rst and runs/correlation.rst, the guard bands in runs/margins.rst and the CI dry runs in runs/ci.rst.
+runs/runs.csv is the table of every run and trial. Release 1.3's records are runs/signoff_run22.rst, runs/release_run22.rst and runs/signoff.csv (run 22's record; runs/signoff_run22.csv is the same) for its final run, runs/signoff_run21.rst, runs/release_run21.rst and runs/signoff_run21.csv for run 21, and runs/signoff_run20.rst for run 20. Release 1.2's records are runs/signoff_run19.rst, runs/release_run19.rst and runs/signoff_run19.csv. Release 1.0's are runs/signoff_run14.rst, runs/release_run14.rst and runs/signoff_run14.csv. Run 18, the first final run of 1.2, and trial c18 are in runs/signoff_run18.rst and runs/release_run18.rst, and release 1.1's runs in runs/signoff_run15.rst, runs/signoff_run16.rst, runs/signoff_run17.rst and runs/release_run17.rst. The trials are in runs/long_wires.rst, runs/clock_tree.rst, runs/pin_stage.rst and runs/correlation.rst, the guard bands in runs/margins.rst and the CI dry runs in runs/ci.rst.
