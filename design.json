@@ -34,7 +34,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=ready", "+test=errors", "+test=resets",
                  "+test=ahb", "+test=map,crossing", "+test=random +seed=2", "+test=random +seed=3",
-                 "+test=random +seed=4", "+test=random +seed=5", "+test=busy,reset_release,commit_reset,event_reset"]
+                 "+test=random +seed=4", "+test=random +seed=5",
+                 "+test=busy,reset_release,commit_reset,event_reset,busy_reset"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/lens_deconv_model_pkg.sv",

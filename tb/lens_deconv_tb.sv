@@ -2528,6 +2528,175 @@ module lens_deconv_tb;
     $display("pixel resets at frame events: %0d reported, %0d discarded, %0d either", reported, discarded, either);
   endtask
 
+  // hclk edge times, keyed by the edge count that the AHB master records
+  bit hclk_times_on = 0;
+  realtime hclk_time[longint];
+
+  always @(posedge hclk) if (hclk_times_on) hclk_time[hclk_edge + 1] = $realtime;
+
+  // pixel reset under test: assertion time and the hclk edges counted by then
+  realtime pixel_reset_time = 0;
+  longint pixel_reset_hclk = 0;
+
+  function automatic void busy_pixel_reset();
+    pix_rst_n = 0;
+    pixel_reset_time = $realtime;
+    pixel_reset_hclk = hclk_edge;
+    flush_stim();
+    status_known = 0;
+  endfunction
+
+  function automatic void busy_bus_reset();
+    hresetn = 0;
+    bus_quiet_until = 64'h3FFF_FFFF_FFFF_FFFF;
+    bus_reset_model(1);
+  endfunction
+
+  // BUSY in STATUS reads around a pixel reset
+  // 'first' is the earliest reset assertion, 'h1' the first hclk edge after an hresetn release (0 for none).
+  // A read without wait states samples STATUS one hclk edge before its data phase ends.
+  task automatic check_busy_reads(int ids[$], realtime first, longint h1);
+    realtime limit = pixel_reset_time + 3.0 * pix_period + 6.0 * hclk_half;
+    ahb_result_t result;
+    longint sample_edge;
+    realtime sampled;
+    int reads_before = 0;
+    int high_before = 0;
+    int reads_after = 0;
+
+    foreach (ids[i]) begin
+      ahb_wait(ids[i], result);
+      if (result.aborted) continue;
+      sample_edge = ahb_end_edge[ids[i]] - 1;
+      if (result.waits > 0) sample_edge = sample_edge - result.waits + 1;
+      ahb_end_edge.delete(ids[i]);
+      ahb_end_pix.delete(ids[i]);
+      if (!hclk_time.exists(sample_edge)) begin
+        fail($sformatf("bench: no time recorded for hclk edge %0d", sample_edge));
+        continue;
+      end
+      sampled = hclk_time[sample_edge];
+
+      if (sampled < first && sampled >= first - 6.0 * hclk_half) begin
+        reads_before++;
+        if (result.rdata[8]) high_before++;
+      end
+      if (h1 > 0 && sample_edge >= h1 && sample_edge <= h1 + 1 && result.rdata[8])
+        fail($sformatf("BUSY reads 1 at h%0d after the hresetn release", sample_edge - h1 + 1));
+      if (sampled > limit) begin
+        reads_after++;
+        if (result.rdata[8])
+          fail($sformatf("BUSY reads 1 at hclk edge %0d after pix_rst_n fell, %0.1f ns after it (due 0 from %0.1f)",
+                         sample_edge - pixel_reset_hclk, sampled - pixel_reset_time, limit - pixel_reset_time));
+      end
+    end
+
+    if (high_before == 0)
+      fail($sformatf("none of the %0d reads in the 3 hclk cycles before the reset saw BUSY 1", reads_before));
+    if (reads_after < 20) fail($sformatf("only %0d reads sampled after BUSY is due to fall", reads_after));
+    hclk_time.delete();
+  endtask
+
+  // BUSY across a pixel reset mid-frame, alone and with hresetn
+  // The frame's input is cut with the reset and no frame start follows, so BUSY must stay 0 from three
+  // pix_clk and three hclk cycles after the assertion until the reads stop.
+  task automatic test_busy_reset();
+    lens_settings settings = make_settings(24, 8, 16, 0);
+    string place_names[3] = '{"mid-line", "early in the end-of-frame lines", "late in the end-of-frame lines"};
+    string order_names[3] = '{"asserted together", "hresetn first", "pix_rst_n first"};
+    real offsets[3] = '{1.3, 5.9, 10.7};
+    int lengths[2] = '{4, 20};
+    int lead = 20;
+    int beats[3];
+    int last_beat;
+    int span;
+    int ids[$];
+    realtime first;
+    longint h1;
+
+    phase = "BUSY reset setup";
+    random_gains(settings);
+    random_map(100);
+    configure(settings);
+    hclk_times_on = 1;
+
+    // an uncut frame gives the span of the end-of-frame lines
+    run_frame(random_image(24, 8, 1), 64, 3 * (24 + 64), phase);
+    last_beat = work_line[7] + 23;
+    span = int'(last_pixel_edge - work_base - last_beat) - PIPELINE_EDGES - 1;
+    check_status(phase, 0, 0, 1, 0);
+    if (span < 3 * 24 || span > 3 * (24 + 64)) fail($sformatf("end-of-frame lines took %0d clocks", span));
+    beats = '{work_line[2] + 11, last_beat + span / 3, last_beat + span - 4};
+
+    // pixel reset alone, at the minimum length and held longer
+    foreach (lengths[l])
+      foreach (beats[p])
+        for (int round = 0; round < 2; round++) begin
+          phase = $sformatf("BUSY reset: pixel reset of %0d hclk cycles %s, hclk phase %0d", lengths[l],
+                            place_names[p], round);
+          hclk_nudge = 4.1 + 3.7 * round;
+          repeat (4) @(negedge hclk);
+          build_frame(random_image(24, 8, round), 64, 3 * (24 + 64));
+          push_work();
+          wait_beat(beats[p] - lead);
+          ids.delete();
+          for (int i = 0; i < lengths[l] + 40; i++) ids.push_back(ahb_push(0, ADDR_STATUS, 0));
+          wait_beat(beats[p] - 1);
+          @(posedge pix_clk);
+          #(offsets[(l + p + round) % 3]);
+          busy_pixel_reset();
+          repeat (lengths[l] + 1) @(posedge hclk);
+          @(posedge pix_clk);
+          #2;
+          pix_rst_n = 1;
+          check_busy_reads(ids, pixel_reset_time, 0);
+          wait_not_pending(phase);
+          check_status(phase, 0, 0, 0, 0);
+        end
+
+    // both resets, hresetn released first while pix_rst_n is held
+    for (int order = 0; order < 3; order++) begin
+      int p = order % 2;
+      phase = $sformatf("BUSY reset: both resets %s, %s", order_names[order], place_names[p]);
+      hclk_nudge = 2.9;
+      repeat (4) @(negedge hclk);
+      build_frame(random_image(24, 8, order), 64, 3 * (24 + 64));
+      push_work();
+      wait_beat(beats[p] - lead);
+      ids.delete();
+      for (int i = 0; i < 50; i++) ids.push_back(ahb_push(0, ADDR_STATUS, 0));
+      wait_beat(beats[p] - 1);
+      @(posedge pix_clk);
+      #(offsets[order]);
+      first = $realtime;
+      if (order != 2) busy_bus_reset();
+      if (order != 1) busy_pixel_reset();
+      if (order != 0) begin
+        repeat (2) @(posedge hclk);
+        #3.73;
+        if (order == 1) busy_pixel_reset();
+        else busy_bus_reset();
+      end
+      repeat (5) @(posedge hclk);
+      bus_reset_end();
+      h1 = hclk_edge + 1;
+      repeat (10) @(posedge hclk);
+      @(posedge pix_clk);
+      #2;
+      pix_rst_n = 1;
+      check_busy_reads(ids, first, h1);
+      wait_not_pending(phase);
+      reg_check(ADDR_CTRL, 32'h0, phase);
+      check_status(phase, 0, 0, 0, 0);
+      configure(settings);
+    end
+
+    phase = "BUSY reset, a frame after the resets";
+    hclk_times_on = 0;
+    run_frame(random_image(24, 8, 2), 64, 3 * (24 + 64), phase);
+    check_status(phase, 0, 0, 1, 0);
+  endtask
+
   task automatic start_run();
     full_reset();
     repeat (3) @(negedge pix_clk);
@@ -2594,6 +2763,7 @@ module lens_deconv_tb;
       "reset_release": test_reset_release();
       "commit_reset": test_commit_reset();
       "event_reset": test_event_reset();
+      "busy_reset": test_busy_reset();
       default: fail({"unknown test ", name});
     endcase
   endtask
