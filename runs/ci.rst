@@ -106,8 +106,12 @@ them has a row in runs/runs.csv.
      - 28
      - passed
      - beside the release run on run 22's database; the routed repair's two-pass rule and make final without port-trim (stages after placement, which CI does not run)
+   * - 96b751f
+     - 25.8
+     - passed
+     - alone; the bench test busy_reset in the bench's last run (bench 313 s, coverage 327 s, mutants 599 s)
 
-The dry run at 01b88f5 failed in the floorplan check, and the nineteen from 1e44547 on passed.
+The dry run at 01b88f5 failed in the floorplan check, and the 23 from 1e44547 on passed.
 The CI of the landing after 275bec6 failed in the flow check on shift.sdc, where no dry run had been
 made; the dry run at 5fc17ca passed.
 Only the one at 38e9d0e passed within the 20-minute aim. An empty machine entry means that no

@@ -383,3 +383,74 @@ which discard an event taken at the third ``pix_clk`` edge after the release, wh
 edge takes it. No test asserts ``hresetn`` at that point, so this was not confirmed. The interface
 manual has no row for ``pix_rst_n`` against the status events, and the discard rule stands only in the
 plan. The sweep uses one ``hclk`` phase and a single event of each kind.
+
+Bench test for BUSY across the resets
+-------------------------------------
+
+A lost reset of the BUSY register in the frame control (its assignment removed from the reset
+branch) passed every earlier bench test. Such a register keeps its value through a pixel reset and
+only falls at the first ``pix_clk`` edge after the domain leaves reset, and every earlier read of
+STATUS came long after that. ``busy_reset`` reads STATUS in every ``hclk`` cycle across the reset.
+It was added at 96b751f and runs in the last bench entry with the four tests above. It runs 24 x 8
+frames (TILE 16, enabled) with no frame start after the reset, and asserts ``pix_rst_n`` mid-line in
+input line 2, a third of the way into the end-of-frame lines, or 4 clocks before the last pixel is
+issued, 1.3, 5.9 or 10.7 ns after a ``pix_clk`` edge. The reset is held for 4 ``hclk`` cycles (the
+minimum, 80 to about 115 ns as the bench releases it on ``pix_clk``) or 20, at two ``hclk`` phases,
+12 cases in all. Three more cases assert both resets mid-frame, together or about two ``hclk``
+cycles apart in either order, and release ``hresetn`` first while ``pix_rst_n`` is held.
+
+A read samples STATUS one ``hclk`` edge before its data phase ends. BUSY must read 1 in some read
+sampled in the 60 ns before the first assertion, so that each case starts busy, and 0 in every read
+sampled later than three ``pix_clk`` and three ``hclk`` cycles (97.5 ns) after ``pix_rst_n`` falls,
+at least 20 reads in each case. Reads at the first two ``hclk`` edges after the ``hresetn`` release
+must read 0 as well (interface manual, section Registers). Each case ends with the status and
+FRAME_COUNT checked, and the test ends with a frame checked against the model.
+
+The test was run from the bench that sign-off builds (``signoff run signoff/lens_deconv.toml --only
+design,bench -j 4``, signoff 1.6d) on the tree at 96b751f and on a copy of it with the one-line
+fault in ``rtl/frame_control.sv``, and then alone from each build's own binary, Verilator seed 1::
+
+   HEAD   PASS  bench   16 of 16 items passed, 174 s
+   fault  FAIL  bench   15 of 16 items passed, 141 s
+          fail run/test=busy,reset_release,commit_reset,event_reset,busy_reset: BENCH FAIL (182 errors),
+          after: ERROR 4075485.10 ns [BUSY reset: pixel reset of 4 hclk cycles mid-line, hclk phase 0]
+          BUSY reads 1 at hclk edge 6 after pix_rst_n fell, 115.1 ns after it (due 0 from 97.5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - cases of ``busy_reset`` alone
+     - RTL at 96b751f
+     - with the fault
+   * - pixel reset of 4 ``hclk`` cycles (6 cases)
+     - pass
+     - every case fails, 3 to 5 reads of 1 each
+   * - pixel reset of 20 ``hclk`` cycles (6 cases)
+     - pass
+     - every case fails, 19 or 20 reads of 1 each
+   * - both resets (3 cases)
+     - pass
+     - every case fails, 12 reads of 1 each from the third edge after the ``hresetn`` release
+   * - whole test
+     - BENCH PASS, 181 us simulated, 0.40 s
+     - BENCH FAIL, 178 errors
+
+The twelve bench runs took 23.9 s of simulation together on HEAD (``rtl_simulation_s``), against
+21.7 s before the test on the same machine. The test alone also passed on HEAD and failed every case
+with the fault from random and all-ones starting states (``+verilator+rand+reset+1`` and ``+2``,
+seeds 1, 2, 3, 7 and 11), with ``+verilator+noassert``, since the RTL's own assertions stop such a
+run: ``count_limit`` in the output stage fails at 6 ns, before the reset has acted, in ``busy_reset``
+and in ``busy`` alike. Sign-off's gate simulations run netlists and its mutant runs read the RTL
+without assertions, so neither meets this.
+
+The CI dry run at 96b751f (runs/ci.rst) ran coverage and the mutants check with the test in place:
+756 of 756 lines and 241 of 242 branches covered, mutants caught 29 of 30 over all modules and 17 of
+20 in control logic, with the same four lost-reset survivors as above. The mutants check does not
+draw the BUSY register's lost reset, so its figures do not change with this test. The gate
+simulations were not run for the change.
+
+Not checked: reads sampled in the first 97.5 ns after the assertion, where the interface manual lets
+BUSY follow the pixel domain late. "Three ``pix_clk`` and three ``hclk`` cycles" is taken as a time;
+counted as edges it would also bind one or two earlier reads. At the minimum reset length the fault
+shows in only 3 to 5 reads of each case, and the bench's release on a ``pix_clk`` edge holds the
+reset up to about 35 ns past the minimum.

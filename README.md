@@ -90,6 +90,8 @@ Known limitations:
 - On the global-route estimate one pin of run 19's tree (a quadrant buffer's input) reads 0.609 ns at ss; the worst clock pin of the routed design reads 0.451 ns and of the final one 0.455 ns at sign-off's extraction. No stage before the routed repair holds the tree to 0.5 ns on that estimate.
 - The routed repair's detailed route can stop on a pin without an access point (DRT-1231). On trial t20 a met1 segment of the pin's own net, kept from the routed database, began on the pin at an edge of the router's first-iteration regions. The repair then routes its database again from scratch in a session of its own, which costs about 45 minutes. Runs 18 and 19 did not meet it (runs/pin_stage.rst).
 - Two lost-reset mutants survive (active_enable and row_fraction_q), whose proofs were not decided in 30 minutes (runs/rtl_verification.rst).
+- test=busy_reset leaves BUSY unchecked for the first 97.5 ns after `pix_rst_n` falls, taking the interface manual's three `pix_clk` and three `hclk` cycles as a time, and at the minimum reset length it sees a BUSY that is not reset in only 3 to 5 reads a case (runs/rtl_verification.rst).
+- The RTL's own assertions fail before reset when the bench starts from a random state (`count_limit` in the output stage at 6 ns), so RTL runs from random starts need `+verilator+noassert`. Sign-off's gate simulations and mutant runs carry no assertions.
 - The hand-off timing models leave out the inputs' driving cell, so the chip's drivers set the inputs' hold margin (integration manual, section Timing models).
 - Detailed route repeats byte for byte at the pinned 12 threads, but databases written in other folders differ from resizing on, so routed figures are those of their run (runs/flow_checks.rst).
 - A build folder copied to another path keeps ORFS's klayout.lyt with LEF paths relative to its first place; the merge check stops such a build, but a copy must be given a new klayout.lyt by hand.
@@ -148,6 +150,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with rea
 | test=reset_release | `hresetn` alone 0 to 80 ns after a pixel reset's release, the next frame's pixels and gains checked, and both resets |
 | test=commit_reset | `hresetn` in the same step as each edge of a COMMIT write: the commit taken with the staged settings or refused |
 | test=event_reset | `pix_rst_n` around the edges at which a frame done, a frame error and an overflow are taken: only events that frames caused are reported |
+| test=busy_reset | STATUS read at every `hclk` cycle across a mid-frame pixel reset of 4 and 20 `hclk` cycles and across both resets: BUSY reads 0 from three `pix_clk` and three `hclk` cycles after `pix_rst_n` falls |
 
 ## Run records
 
